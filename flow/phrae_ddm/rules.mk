@@ -4,10 +4,12 @@ PHRAE_DDM_RTL ?= $(sort $(wildcard rtl/common/*.sv rtl/front/*.sv rtl/link/*.sv 
 PHRAE_DDM_SDC ?= constraints/phrae_ddm/func.sdc
 PHRAE_DDM_THREADS := 4
 
-# partition views, written here from the partition's newest placed or floorplanned database
+# partition views: the routed partition's own, from extracted parasitics, or
+# else written here from its newest placed or floorplanned database
 PHRAE_DDM_VIEWS ?= $(PHRAE_DDM_BUILD)/views
 PHRAE_DDM_BAND_RESULTS ?= build/ddm_band/results/ihp-sg13g2/ddm_band/base
-PHRAE_DDM_BAND_ODB ?= $(firstword $(wildcard $(addprefix $(PHRAE_DDM_BAND_RESULTS)/,3_place.odb 3_2_scan.odb 3_1_global.odb 2_3_grid.odb)))
+PHRAE_DDM_BAND_ROUTED_VIEWS ?= build/ddm_band/views
+PHRAE_DDM_BAND_ODB ?= $(firstword $(wildcard $(addprefix $(PHRAE_DDM_BAND_RESULTS)/,6_final.odb 3_place.odb 3_2_scan.odb 3_1_global.odb 2_3_grid.odb)))
 PHRAE_DDM_BAND_SDC ?= constraints/ddm_band/func.sdc
 PHRAE_DDM_BAND_VIEWS := $(addprefix $(PHRAE_DDM_VIEWS)/,ddm_band.lef ddm_band_slow.lib ddm_band_typ.lib ddm_band_fast.lib)
 
@@ -45,7 +47,7 @@ endef
 PHRAE_DDM_READ := $(PHRAE_DDM_FLOW)/read.tcl
 
 $(eval $(call phrae_ddm_stamp,synth,,$(PHRAE_DDM_RTL) $(PHRAE_DDM_FLOW)/config.mk $(PHRAE_DDM_FLOW)/synth_canonicalize.tcl,$(PHRAE_DDM_RTL)))
-$(eval $(call phrae_ddm_stamp,views,,$(PHRAE_DDM_BAND_ODB) $(PHRAE_DDM_BAND_SDC) $(PHRAE_DDM_FLOW)/views.tcl,$(PHRAE_DDM_BAND_ODB)))
+$(eval $(call phrae_ddm_stamp,views,,$(PHRAE_DDM_BAND_ODB) $(PHRAE_DDM_BAND_SDC) $(PHRAE_DDM_FLOW)/views.tcl $(wildcard $(PHRAE_DDM_BAND_ROUTED_VIEWS)/ddm_band*),$(PHRAE_DDM_BAND_ODB)))
 $(eval $(call phrae_ddm_stamp,floorplan,$(PHRAE_DDM_BUILD)/1_synth.v $(PHRAE_DDM_BAND_VIEWS),$(PHRAE_DDM_READ) $(PHRAE_DDM_SDC) $(addprefix $(PHRAE_DDM_FLOW)/,floorplan.tcl pad_ring.tcl)))
 $(eval $(call phrae_ddm_stamp,pdn,$(PHRAE_DDM_BUILD)/2_1_floorplan.odb,$(PHRAE_DDM_READ) $(PHRAE_DDM_FLOW)/pdn.tcl))
 $(eval $(call phrae_ddm_stamp,place,$(PHRAE_DDM_BUILD)/2_2_pdn.odb,$(PHRAE_DDM_READ) $(PHRAE_DDM_SDC) $(addprefix $(PHRAE_DDM_FLOW)/,place.tcl report.tcl) flow/common/ties.tcl))
@@ -71,6 +73,17 @@ $(PHRAE_DDM_BUILD)/1_synth.v: $(PHRAE_DDM_BUILD)/stamps/synth
 # partition views, one corner a session; sign-off also times the typical corner
 $(PHRAE_DDM_BAND_VIEWS) &: $(PHRAE_DDM_BUILD)/stamps/views
 	@test -n "$(PHRAE_DDM_BAND_ODB)" || { echo "phrae_ddm: no placed or floorplanned partition in build/ddm_band"; exit 1; }
+	@mkdir -p $(PHRAE_DDM_VIEWS)
+	if [ "$(notdir $(PHRAE_DDM_BAND_ODB))" = 6_final.odb ]; then \
+	  for file in ddm_band.lef ddm_band_slow.lib ddm_band_typ.lib ddm_band_fast.lib; do \
+	    cp $(PHRAE_DDM_BAND_ROUTED_VIEWS)/$$file $(PHRAE_DDM_VIEWS)/$$file || exit 1; \
+	  done; \
+	else \
+	  $(MAKE) --no-print-directory phrae_ddm-placed-views; \
+	fi
+
+.PHONY: phrae_ddm-placed-views
+phrae_ddm-placed-views:
 	@mkdir -p $(PHRAE_DDM_VIEWS)
 	grep -v '^ *set_driving_cell' $(PHRAE_DDM_BAND_SDC) > $(PHRAE_DDM_VIEWS)/ddm_band.sdc
 	$(call phrae_ddm_run,views_slow,$(PHRAE_DDM_FLOW)/views.tcl,BAND_ODB=$(PHRAE_DDM_BAND_ODB) VIEW_CORNER=slow)

@@ -154,7 +154,6 @@ module phrae_ddm (
 
   // the top's own scan chains, stitched after placement
   logic [1:0]   top_scan_out;
-  logic         unused_scan_in;
 
   // west pads
   sg13g2_IOPadIn u_pad_west_adc_clk0 (.pad(adc_clk0), .p2c(adc_clk0_p2c));
@@ -270,9 +269,11 @@ module phrae_ddm (
     .rst_out_n(core_rst_sync_n)
   );
 
+  // The top's two chains are stitched after placement between these scan
+  // inputs and their output gates, so the netlist keeps both ends.
+  assign top_scan_out = scan_in_p2c[9:8];
+
   // scan outputs, held at 0 outside test mode
-  assign top_scan_out = 2'b00;
-  assign unused_scan_in = ^scan_in_p2c[9:8];
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
