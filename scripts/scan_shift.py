@@ -18,7 +18,6 @@ THREADS = 4
 BAND_RESULTS = "build/ddm_band/results/ihp-sg13g2/ddm_band/base"
 BAND_STITCH_LOG = "build/ddm_band/logs/ihp-sg13g2/ddm_band/base/3_2_scan.log"
 CHIP_RESULTS = "build/phrae_ddm"
-CHIP_STITCH_LOG = "build/phrae_ddm/logs/3_2_scan.log"
 
 BAND_CHAINS = 2
 CHIP_CHAINS = 10
@@ -381,36 +380,38 @@ class Design:
                     found.append(("latch", number, inverted))
                 elif cell in self.modules and pin.startswith("scan_in"):
                     found.append(("block", (number, pin), inverted))
-                elif depth < 8 and (BUFFER.fullmatch(cell) or INVERTER.fullmatch(cell)):
+                elif depth < 64 and (BUFFER.fullmatch(cell) or INVERTER.fullmatch(cell)):
                     output = self.output_of(module, number, ["X", "Y", "p2c", "pad"])
                     if output and output not in seen:
                         seen.add(output)
                         queue.append((output, inverted ^ bool(INVERTER.fullmatch(cell)), depth + 1))
         return found
 
-    # forward: a scan output port within a few gates of the chain's last element
-    def reaches_scan_out(self, module, net, limit=4):
+    # forward: a scan output port within a few gates of the chain's last element,
+    # through any number of buffers
+    def reaches_scan_out(self, module, net, limit=3):
         view = self.views[module]
         queue = deque([(net, 0)])
         seen = {net}
         while queue:
-            current, depth = queue.popleft()
+            current, gates = queue.popleft()
             for number, pin in view["loads"].get(current, []):
                 if number == "port":
                     if pin.startswith("scan_out"):
                         return pin
                     continue
                 if number == "assign":
-                    following = pin
+                    following, cost = pin, 0
                 else:
                     cell = self.cell(module, number)
-                    if depth >= limit or cell in self.modules or SCAN_FLOP.fullmatch(cell) \
-                            or PLAIN_FLOP.fullmatch(cell) or LATCH.fullmatch(cell):
+                    if cell in self.modules or SCAN_FLOP.fullmatch(cell) or PLAIN_FLOP.fullmatch(cell) \
+                            or LATCH.fullmatch(cell):
                         continue
+                    cost = 0 if BUFFER.fullmatch(cell) or INVERTER.fullmatch(cell) else 1
                     following = self.output_of(module, number, ["X", "Y", "p2c", "pad", "Z", "GCLK"])
-                if following and following not in seen:
+                if following and following not in seen and gates + cost <= limit:
                     seen.add(following)
-                    queue.append((following, depth + 1))
+                    queue.append((following, gates + cost))
         return None
 
     # backward: the port that drives a net in test mode, and its polarity
@@ -508,6 +509,7 @@ class Design:
             pins = self.views[module]["pins"][what]
             clock_pin = "CLK" if kind == "flop" else ("GATE_N" if "GATE_N" in pins else "GATE")
             root, parity = self.source(path, pins.get(clock_pin), memo)
+            # a latch counts as falling when it is open while the clock is high
             if clock_pin == "GATE":
                 parity ^= 1
             enable = None
@@ -570,6 +572,20 @@ def stitch_report(path):
     return chains
 
 
+def chain_list(path):
+    """Elements of each chain in the stitching stage's list: chain, position, instance and more."""
+    if not os.path.exists(path):
+        return None
+    chains = defaultdict(list)
+    with open(path) as listing:
+        for line in listing:
+            fields = line.split()
+            if len(fields) < 3 or not fields[0].isdigit():
+                raise CheckError(f"unparsed line in {path}: {line.strip()}")
+            chains[int(fields[0])].append(fields[2].replace("\\", ""))
+    return chains
+
+
 def trace_chains(design, chains):
     """Elements of each chain, or the reason that its trace stopped."""
     memo = {}
@@ -590,11 +606,17 @@ def summarize(chain, elements):
     latches = [e for e in elements if e["kind"] == "latch"]
     roots = sorted({e["root"] for e in flops + latches})
     enables = sorted({("" if e["enable"][1] == 0 else "inverted ") + e["enable"][0] for e in flops})
+    # A falling-edge flop loses its bit behind a rising-edge flop, or behind a
+    # latch that is open while the clock is high. A latch open while it is low
+    # holds the bit for it.
     turns = 0
     previous = None
-    for element in flops:
-        if previous is not None and element["falling"] and not previous["falling"]:
-            turns += 1
+    for element in elements:
+        if element["kind"] == "boundary":
+            continue
+        if element["kind"] == "flop" and element["falling"] and previous is not None:
+            if previous["falling"] == (previous["kind"] == "latch"):
+                turns += 1
         previous = element
     return {"chain": chain, "flops": len(flops), "latches": len(latches), "roots": roots, "turns": turns,
             "enables": enables,
@@ -628,10 +650,9 @@ def newest_chip_odb():
     stitched = os.path.join(ROOT, CHIP_RESULTS, "3_2_scan.odb")
     if not os.path.exists(stitched):
         raise CheckError(f"the chip's chains are not stitched: {CHIP_RESULTS}/3_2_scan.odb is missing")
-    for name in ("6_final.odb", "3_place.odb"):
-        path = os.path.join(ROOT, CHIP_RESULTS, name)
-        if os.path.exists(path) and os.path.getmtime(path) >= os.path.getmtime(stitched):
-            return path
+    final = os.path.join(ROOT, CHIP_RESULTS, "6_final.odb")
+    if os.path.exists(final) and os.path.getmtime(final) >= os.path.getmtime(stitched):
+        return final
     return stitched
 
 
@@ -687,11 +708,13 @@ def main():
         write_netlist(odb, netlist, os.path.join(build, "netlist_band.log"))
         netlists.append(netlist)
         print(f"partition netlist from {shown(odb)}")
+    chip_folder = os.path.join(ROOT, CHIP_RESULTS)
     if args.level == "chip":
         if args.chip_netlist:
             netlists.append(os.path.abspath(args.chip_netlist))
         else:
             odb = os.path.abspath(args.chip_odb) if args.chip_odb else newest_chip_odb()
+            chip_folder = os.path.dirname(odb)
             netlist = os.path.join(build, "phrae_ddm.v")
             write_netlist(odb, netlist, os.path.join(build, "netlist_chip.log"))
             netlists.append(netlist)
@@ -712,7 +735,13 @@ def main():
     if band_report is None or sorted(band_report) != list(range(BAND_CHAINS)):
         errors.append(f"no chain lines for both partition chains in {BAND_STITCH_LOG}")
         band_report = {}
-    chip_report = stitch_report(os.path.join(ROOT, CHIP_STITCH_LOG)) if args.level == "chip" else {}
+    # the chip's stitching log and chain list lie beside its database
+    chip_report, chip_list = {}, None
+    if args.level == "chip":
+        chip_report = stitch_report(os.path.join(chip_folder, "logs", "3_2_scan.log"))
+        chip_list = chain_list(os.path.join(chip_folder, "3_2_scan.chains"))
+        print(f"chip stitch report {'found' if chip_report else 'missing'}, "
+              f"chain list {'found' if chip_list else 'missing'} in {shown(chip_folder)}")
 
     # Each chain's length comes from its stitching report where there is one,
     # so that a flop left out of a chain changes the length that the
@@ -749,8 +778,17 @@ def main():
         if summary["flops"] == 0:
             errors.append(f"chain {chain} holds no flop")
         if summary["turns"]:
-            errors.append(f"chain {chain}: a falling-edge flop follows a rising-edge one {summary['turns']} times")
+            errors.append(f"chain {chain}: {summary['turns']} falling-edge flops behind a rising-edge flop "
+                          "or a latch open while the clock is high")
         lengths[chain] = summary["flops"]
+        if chip_list and not summary["blocks"]:
+            traced = [e["name"] for e in elements if e["kind"] in ("flop", "latch")]
+            listed = chip_list.get(chain, [])
+            if traced != listed:
+                position = next((i for i, pair in enumerate(zip(traced, listed)) if pair[0] != pair[1]),
+                                min(len(traced), len(listed)))
+                errors.append(f"chain {chain} departs from the chain list at element {position} "
+                              f"({len(traced)} traced, {len(listed)} listed)")
         if report is None:
             print(f"  no {source} report line; length from the trace alone")
             continue
