@@ -790,7 +790,7 @@ def main():
                 errors.append(f"chain {chain} departs from the chain list at element {position} "
                               f"({len(traced)} traced, {len(listed)} listed)")
         if report is None:
-            print(f"  no {source} report line; length from the trace alone")
+            print(f"  no {source} report line, so the length comes from the trace alone")
             continue
         count, first, last = report
         lengths[chain] = count

@@ -186,8 +186,8 @@ module scan_shift_tb;
       end else begin
         failed++;
         delay = latency_of(c);
-        $display("chain %0d: %0d of %0d bits wrong (%0d unknown), first in cycle %0d; %s", c, mismatches,
-                 pattern_bits, unknown, first_bad,
+        $display("chain %0d: %0d of %0d bits wrong (%0d unknown), the first in cycle %0d, and %s", c,
+                 mismatches, pattern_bits, unknown, first_bad,
                  delay < 0 ? "the pattern never returns"
                            : $sformatf("the pattern returns after %0d cycles, not %0d", delay, length[c]));
       end
