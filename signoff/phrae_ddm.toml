@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [vars]
-views = "build/phrae_ddm/views"
+views = "build/ddm_band/views"
 
 [files]
 synth = "build/phrae_ddm/1_synth.v"
@@ -54,3 +54,29 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between the clock groups of the top's scan chains"
+
+# coverage: code that no input sequence at the pins reaches
+[[coverage.exclude]]
+module = "top_receive"
+text = ["if (spare_valid) begin", "end else if (push) begin", "if (head_from_spare) begin", "if (spare_from_input) begin"]
+reason = "the skid entry never fills: a band sends at most one result every other cycle and reaches a bank only with every eighth result (LAGS = 24 is a multiple of eight), while round robin over five sources grants a waiting request within five cycles, so the bank's request register of the band is always free and res_ready never falls"
+
+[[coverage.exclude]]
+module = "band_drain"
+text = ["if (move) begin"]
+reason = "the stages stop only while res_ready is low, which top_receive never drives; with res_ready at 1 the output takes the power register in every cycle that does not offer a result, and squares come in pairs at most every other cycle"
+
+[[coverage.exclude]]
+module = "band_writer"
+text = ["full ? 14'h3FFF : count"]
+reason = "the top closes every interval within 16,384 samples (N_COH has 14 bits, 0 counting as 16,384) and applies settings, which restarts the writer, before recording after an abandoned interval, so the count never passes 16,383 between a close and the next sample"
+
+[[coverage.exclude]]
+module = "link_decoder"
+text = ["if (map_req_ready) begin"]
+reason = "a map request is raised only while the response generator is idle, and the readout lets go when the generator takes the last map word, before the generator is idle again, so map_req_ready is 1 whenever the decoder waits in MAP"

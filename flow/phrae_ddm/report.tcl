@@ -1,5 +1,11 @@
-# slack of a placed stage: function mode, OCV and uncertainty from the SDC, estimated wires
-estimate_parasitics -placement
+# slack of a stage: function mode, OCV and uncertainty from the SDC, wires
+# estimated from placement or global routes, or read from extraction
+if {![info exists parasitics]} {
+  set parasitics -placement
+}
+if {$parasitics ne "extracted"} {
+  estimate_parasitics $parasitics
+}
 
 proc slack_of {side corner args} {
   set worst 1e9

@@ -3,13 +3,19 @@ PHRAE_DDM_BUILD := build/phrae_ddm
 PHRAE_DDM_RTL ?= $(sort $(wildcard rtl/common/*.sv rtl/front/*.sv rtl/link/*.sv rtl/band/*.sv rtl/top/*.sv))
 PHRAE_DDM_SDC ?= constraints/phrae_ddm/func.sdc
 PHRAE_DDM_THREADS := 4
+PHRAE_DDM_ROUTE_THREADS := 8
+
+# mean insertion of the partition's own tree at the slow corner, from its final report
+PHRAE_DDM_BAND_LATENCY ?= 1.95
+# latest core clock arrival that the balancing aims at: 5.9 ns less 5% late derate
+PHRAE_DDM_CLOCK_CEILING ?= 5.6
 
 # partition views: the routed partition's own, from extracted parasitics, or
-# else written here from its newest placed or floorplanned database
+# else written here from its newest database before that
 PHRAE_DDM_VIEWS ?= $(PHRAE_DDM_BUILD)/views
 PHRAE_DDM_BAND_RESULTS ?= build/ddm_band/results/ihp-sg13g2/ddm_band/base
 PHRAE_DDM_BAND_ROUTED_VIEWS ?= build/ddm_band/views
-PHRAE_DDM_BAND_ODB ?= $(firstword $(wildcard $(addprefix $(PHRAE_DDM_BAND_RESULTS)/,6_final.odb 3_place.odb 3_2_scan.odb 3_1_global.odb 2_3_grid.odb)))
+PHRAE_DDM_BAND_ODB ?= $(firstword $(wildcard $(addprefix $(PHRAE_DDM_BAND_RESULTS)/,6_final.odb 5_1_grt.odb 4_cts.odb 3_place.odb 3_2_scan.odb 3_1_global.odb 2_3_grid.odb)))
 PHRAE_DDM_BAND_SDC ?= constraints/ddm_band/func.sdc
 PHRAE_DDM_BAND_VIEWS := $(addprefix $(PHRAE_DDM_VIEWS)/,ddm_band.lef ddm_band_slow.lib ddm_band_typ.lib ddm_band_fast.lib)
 
@@ -50,15 +56,24 @@ $(eval $(call phrae_ddm_stamp,synth,,$(PHRAE_DDM_RTL) $(PHRAE_DDM_FLOW)/config.m
 $(eval $(call phrae_ddm_stamp,views,,$(PHRAE_DDM_BAND_ODB) $(PHRAE_DDM_BAND_SDC) $(PHRAE_DDM_FLOW)/views.tcl $(wildcard $(PHRAE_DDM_BAND_ROUTED_VIEWS)/ddm_band*),$(PHRAE_DDM_BAND_ODB)))
 $(eval $(call phrae_ddm_stamp,floorplan,$(PHRAE_DDM_BUILD)/1_synth.v $(PHRAE_DDM_BAND_VIEWS),$(PHRAE_DDM_READ) $(PHRAE_DDM_SDC) $(addprefix $(PHRAE_DDM_FLOW)/,floorplan.tcl pad_ring.tcl)))
 $(eval $(call phrae_ddm_stamp,pdn,$(PHRAE_DDM_BUILD)/2_1_floorplan.odb,$(PHRAE_DDM_READ) $(PHRAE_DDM_FLOW)/pdn.tcl))
+$(eval $(call phrae_ddm_stamp,scan,$(PHRAE_DDM_BUILD)/3_place.odb,$(PHRAE_DDM_READ) $(PHRAE_DDM_SDC) $(addprefix $(PHRAE_DDM_FLOW)/,scan_chains.tcl report.tcl)))
+$(eval $(call phrae_ddm_stamp,cts,$(PHRAE_DDM_BUILD)/3_2_scan.odb $(PHRAE_DDM_BUILD)/reports/3_2_scan_chains.txt,$(PHRAE_DDM_READ) $(PHRAE_DDM_SDC) $(addprefix $(PHRAE_DDM_FLOW)/,cts.tcl report.tcl),PHRAE_DDM_BAND_LATENCY=$(PHRAE_DDM_BAND_LATENCY) PHRAE_DDM_CLOCK_CEILING=$(PHRAE_DDM_CLOCK_CEILING)))
+$(eval $(call phrae_ddm_stamp,grt,$(PHRAE_DDM_BUILD)/4_cts.odb,$(PHRAE_DDM_READ) $(PHRAE_DDM_SDC) $(addprefix $(PHRAE_DDM_FLOW)/,global_route.tcl report.tcl)))
+$(eval $(call phrae_ddm_stamp,route,$(PHRAE_DDM_BUILD)/5_1_grt.odb,$(PHRAE_DDM_READ) $(PHRAE_DDM_SDC) $(PHRAE_DDM_FLOW)/detail_route.tcl))
+$(eval $(call phrae_ddm_stamp,final,$(PHRAE_DDM_BUILD)/5_2_route.odb,$(PHRAE_DDM_READ) $(PHRAE_DDM_SDC) $(addprefix $(PHRAE_DDM_FLOW)/,finish.tcl report.tcl) flow/ddm_band/extract.tcl))
 $(eval $(call phrae_ddm_stamp,place,$(PHRAE_DDM_BUILD)/2_2_pdn.odb,$(PHRAE_DDM_READ) $(PHRAE_DDM_SDC) $(addprefix $(PHRAE_DDM_FLOW)/,place.tcl report.tcl) flow/common/ties.tcl))
 
-.PHONY: phrae_ddm-synth phrae_ddm-views phrae_ddm-floorplan phrae_ddm-place phrae_ddm-early phrae_ddm-force
+.PHONY: phrae_ddm-synth phrae_ddm-views phrae_ddm-floorplan phrae_ddm-place phrae_ddm-scan phrae_ddm-cts phrae_ddm-grt phrae_ddm-route phrae_ddm-early phrae_ddm-force
 phrae_ddm-force:
 
 phrae_ddm-synth: $(PHRAE_DDM_BUILD)/1_synth.v
 phrae_ddm-views: $(PHRAE_DDM_BAND_VIEWS)
 phrae_ddm-floorplan: $(PHRAE_DDM_BUILD)/2_2_pdn.odb
 phrae_ddm-place: $(PHRAE_DDM_BUILD)/3_place.odb $(PHRAE_DDM_BUILD)/phrae_ddm.png
+phrae_ddm-scan: $(PHRAE_DDM_BUILD)/reports/3_2_scan_chains.txt
+phrae_ddm-cts: $(PHRAE_DDM_BUILD)/4_cts.odb
+phrae_ddm-grt: $(PHRAE_DDM_BUILD)/5_1_grt.odb
+phrae_ddm-route: $(PHRAE_DDM_BUILD)/6_final.odb
 
 # synthesis: the stock Yosys script, the partition a black box
 $(PHRAE_DDM_BUILD)/1_synth.v: $(PHRAE_DDM_BUILD)/stamps/synth
@@ -98,6 +113,29 @@ $(PHRAE_DDM_BUILD)/2_2_pdn.odb: $(PHRAE_DDM_BUILD)/stamps/pdn
 
 $(PHRAE_DDM_BUILD)/3_place.odb: $(PHRAE_DDM_BUILD)/stamps/place
 	$(call phrae_ddm_run,3_place,$(PHRAE_DDM_FLOW)/place.tcl)
+
+# the top's two scan chains, stitched by location and walked from pad to pad
+$(PHRAE_DDM_BUILD)/3_2_scan.odb $(PHRAE_DDM_BUILD)/3_2_scan.chains &: $(PHRAE_DDM_BUILD)/stamps/scan
+	$(call phrae_ddm_run,3_2_scan,$(PHRAE_DDM_FLOW)/scan_chains.tcl)
+
+$(PHRAE_DDM_BUILD)/reports/3_2_scan_chains.txt: $(PHRAE_DDM_BUILD)/3_2_scan.odb $(PHRAE_DDM_BUILD)/3_2_scan.chains \
+  $(PHRAE_DDM_FLOW)/check_chains.tcl
+	$(call phrae_ddm_run,3_2_scan_check,$(PHRAE_DDM_FLOW)/check_chains.tcl)
+	cp $(PHRAE_DDM_BUILD)/logs/3_2_scan_check.log $@
+
+# clock trees, the top's core clock branch delayed to the partitions' registers
+$(PHRAE_DDM_BUILD)/4_cts.odb: $(PHRAE_DDM_BUILD)/stamps/cts
+	$(call phrae_ddm_run,4_cts,$(PHRAE_DDM_FLOW)/cts.tcl,PHRAE_DDM_BAND_LATENCY=$(PHRAE_DDM_BAND_LATENCY) PHRAE_DDM_CLOCK_CEILING=$(PHRAE_DDM_CLOCK_CEILING))
+
+# global routing with the partitions' edge diodes, detailed routing, final database
+$(PHRAE_DDM_BUILD)/5_1_grt.odb: $(PHRAE_DDM_BUILD)/stamps/grt
+	$(call phrae_ddm_run,5_1_grt,$(PHRAE_DDM_FLOW)/global_route.tcl)
+
+$(PHRAE_DDM_BUILD)/5_2_route.odb: $(PHRAE_DDM_BUILD)/stamps/route
+	$(call phrae_ddm_run,5_2_route,$(PHRAE_DDM_FLOW)/detail_route.tcl,PHRAE_DDM_ROUTE_THREADS=$(PHRAE_DDM_ROUTE_THREADS))
+
+$(PHRAE_DDM_BUILD)/6_final.odb: $(PHRAE_DDM_BUILD)/stamps/final
+	$(call phrae_ddm_run,6_final,$(PHRAE_DDM_FLOW)/finish.tcl)
 
 # layout picture for the README
 $(PHRAE_DDM_BUILD)/phrae_ddm.png: $(PHRAE_DDM_BUILD)/3_place.odb $(PHRAE_DDM_FLOW)/picture.py

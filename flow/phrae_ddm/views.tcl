@@ -11,8 +11,12 @@ read_liberty $platform/lib/${sample_buffer}_$memory.lib
 read_db $::env(BAND_ODB)
 
 # the partition's constraints without set_driving_cell, which would count into every arc
+set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
 read_sdc $views/ddm_band.sdc
 source $platform/setRC.tcl
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 estimate_parasitics -placement
 set_clock_latency -source 0 [all_clocks]
 

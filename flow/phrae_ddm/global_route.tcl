@@ -1,0 +1,78 @@
+source $::env(PHRAE_DDM_FLOW)/read.tcl
+read_db $build/4_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(PHRAE_DDM_SDC)
+source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# The partition's abstract carries no antenna areas, so the router can't see
+# the gates behind its inputs or the wires behind its outputs. A diode goes
+# beside each partition input and beside each top gate that a partition drives.
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+proc add_diode {block diode net x y} {
+  set inst [odb::dbInst_create $block $diode "partition_diode_$::diodes"]
+  incr ::diodes
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+}
+foreach partition [$block getInsts] {
+  if {[[$partition getMaster] getName] ne "ddm_band"} continue
+  foreach iterm [$partition getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      add_diode $block $diode $net $x $y
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal] || [$load getInst] eq $partition} continue
+      lassign [[$load getInst] getLocation] x y
+      add_diode $block $diode $net $x $y
+    }
+  }
+}
+utl::report "partition edges: $diodes antenna diodes"
+global_connect
+detailed_placement
+check_placement -verbose
+
+# Signals may use every layer up to TopMetal2. Crowding Metal2 slows detailed
+# routing most, so it keeps the most room, and the thick top metals, which
+# carry the grid, are left to long nets.
+set_routing_layers -signal Metal2-TopMetal2 -clock Metal2-Metal5
+foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.3 TopMetal2 0.3} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route -congestion_report_file $build/reports/5_1_grt_congestion.rpt -verbose
+set parasitics -global_routing
+set stage 5_1_grt_first
+source $::env(PHRAE_DDM_FLOW)/report.tcl
+
+# repair on the routes' parasitics, the lane capture and link outputs aside as before
+set lanes [get_ports {adc_data0[*] adc_data1[*]}]
+set link_outputs [get_ports {host_tx_data[*]}]
+set_false_path -from $lanes
+set_false_path -to $link_outputs
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_pin_swap
+repair_timing -hold -hold_margin 0.1
+unset_path_exceptions -from $lanes
+unset_path_exceptions -to $link_outputs
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_1_grt_congestion_repair.rpt
+
+# diodes where the routes break the antenna rule
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+check_placement -verbose
+global_connect
+check_antennas -report_file $build/reports/5_1_grt_antennas.rpt
+
+write_db $build/5_1_grt.odb
+set stage 5_1_grt
+source $::env(PHRAE_DDM_FLOW)/report.tcl
