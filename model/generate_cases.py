@@ -189,8 +189,10 @@ def scenarios(lags):
             shifts=(0, 0, 0, 0), seed=5,
             emitters=emitters((1, 2, 5, 7), (7, 9, 6, 10), (0.0, 0.0, 0.0, 0.0), (3.5, 3.5, 3.5, 3.5)),
         ),
+        # odd N_COH, so that the code state saved at an interval end is checked after an
+        # odd number of samples
         "contention": Scenario(
-            name="contention", n_coh=1000, n_sum=3, start_block=9, summations=2, expected_count=2,
+            name="contention", n_coh=1001, n_sum=3, start_block=9, summations=2, expected_count=2,
             slip=chip.slip_register(2, 0), dop_step_hz=5000.0, noise=1.8, threshold_scale=1.0,
             shifts=(2, 2, 4, 4), seed=13,
             emitters=emitters((6, 0, 3, 1), (8, 6, 10, 7), (-200.0, 350.0, 100.0, -400.0), (0.7, 0.7, 0.7, 0.7)),

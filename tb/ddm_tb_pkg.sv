@@ -209,7 +209,7 @@ package ddm_tb_pkg;
     task watch_scan();
       forever begin
         @(vif.scan_out);
-        if (monitor_enable && vif.scan_out != 10'h000) begin
+        if (monitor_enable && !vif.test_mode && vif.scan_out != 10'h000) begin
           fail($sformatf("scan_out %03h with test_mode at 0", vif.scan_out));
         end
       end
@@ -1632,6 +1632,9 @@ package ddm_tb_pkg;
 
       expect_link_errors(0, 0, 0);
       if (stray_nibbles != 0) fail("stray nibbles on host_tx_data");
+
+      replay_overrun();
+      top_scan_chains();
     endtask
 
     task test_link_errors();
@@ -1878,6 +1881,9 @@ package ddm_tb_pkg;
       if (values[0] != 0 || values[1] != 0 || values[2] != 0) begin
         fail($sformatf("ramp counters %0d %0d %0d after the core reset", values[0], values[1], values[2]));
       end
+
+      core_reset_in_header();
+      core_reset_drops();
     endtask
 
     // a map read of unknown contents: framing, crc and the status word
@@ -2077,6 +2083,8 @@ package ddm_tb_pkg;
         end
       end
       expect_link_errors(0, 0, 0);
+
+      lane_enable_in_reset(lane);
     endtask
 
     task test_lane_slip();
@@ -2246,6 +2254,253 @@ package ddm_tb_pkg;
       reg_read1(ADDR_DISCARDED, value);
       note($sformatf("DISCARDED %0d blocks with run at 0", value));
       expect_link_errors(0, 0, 0);
+    endtask
+
+    // core reset while the header of a read response is on the link
+    task core_reset_in_header();
+      Response     response;
+      logic [3:0]  stream[$];
+      logic [3:0]  sent [9];
+      logic [3:0]  expected [9];
+      logic [15:0] address;
+      logic [31:0] none[$];
+      int          waited [1];
+      int          cut [1];
+
+      address = band_addr(1, OFFSET_DOP_BASE);
+      expected[0] = OP_READ_DATA;
+      for (int index = 0; index < 4; index++) begin
+        expected[1 + index] = address[12 - 4 * index +: 4];
+        expected[5 + index] = 4'(index == 3 ? 4 : 0);
+      end
+      build_packet(stream, OP_READ, address, 16'd4, none, 16'h0000);
+      host_send(stream);
+      waited[0] = 0;
+      while (!(monitor_state == 2 && monitor_count >= 1)) begin
+        @(posedge vif.host_rx_clk);
+        waited[0]++;
+        if (waited[0] > RESPONSE_TIMEOUT) begin
+          fatal("read response did not start");
+          return;
+        end
+      end
+      #(2.0);
+      vif.core_rst_n = 1'b0;
+      #(200.0);
+      @(posedge vif.core_clk);
+      #(1.0);
+      vif.core_rst_n = 1'b1;
+
+      // the header goes on with zero nibbles, then the payload it announces and the inverted crc
+      waited[0] = 0;
+      while (response_queue.size() == 0 && waited[0] < 400) begin
+        @(posedge vif.host_rx_clk);
+        waited[0]++;
+      end
+      if (response_queue.size() == 0) begin
+        fail("read response cut by a core reset in its header never ended");
+        return;
+      end
+      response = response_queue.pop_front();
+      sent[0] = response.opcode;
+      for (int index = 0; index < 4; index++) begin
+        sent[1 + index] = response.address[12 - 4 * index +: 4];
+        sent[5 + index] = response.length[12 - 4 * index +: 4];
+      end
+      cut[0] = 9;
+      for (int index = 8; index >= 0; index--) begin
+        if (sent[index] != expected[index]) cut[0] = index;
+      end
+      if (cut[0] == 9) fail("core reset missed the header of the read response");
+      for (int index = cut[0]; index < 9; index++) begin
+        if (sent[index] != 4'h0) fail($sformatf("header nibble %0d is %h after the core reset", index, sent[index]));
+      end
+      foreach (response.payload[index]) begin
+        if (response.payload[index] != 4'h0) fail("payload nibble not zero after a core reset in the header");
+      end
+      if (response.crc_received != ~response.crc_expected) begin
+        fail($sformatf("response cut in its header ends with crc %04h, expected the inverse %04h",
+                       response.crc_received, ~response.crc_expected));
+      end
+      note($sformatf("core reset in the header: zero nibbles from header nibble %0d, length %0d, inverted crc",
+                     cut[0], response.length));
+      host_idle(64);
+      reg_expect(ADDR_ID, CHIP_ID);
+    endtask
+
+    // two requests while the core is in reset, both counted once it is released
+    task core_reset_drops();
+      logic [31:0] none[$];
+
+      vif.core_rst_n = 1'b0;
+      host_idle(2);
+      send_unanswered(OP_READ, ADDR_ID, 16'd1, none, 16'h0000);
+      send_unanswered(OP_READ, ADDR_CTRL, 16'd1, none, 16'h0000);
+      host_idle(4);
+      @(posedge vif.core_clk);
+      #(1.0);
+      vif.core_rst_n = 1'b1;
+      expect_silence(64);
+      expect_link_errors(0, 0, 2);
+    endtask
+
+    // lane_en cleared while a lane is held in reset, and set again after its release
+    task lane_enable_in_reset(input int lane);
+      logic [31:0] control[$];
+      logic [31:0] values[$];
+      logic [31:0] none[$];
+      Response     response;
+      realtime     restart;
+      realtime     recording [2];
+
+      if (lane == 0) vif.adc_rst0_n = 1'b0;
+      else vif.adc_rst1_n = 1'b0;
+      reg_write1(ADDR_CTRL, CTRL_RUN | CTRL_RAMP_CHECK);
+      if (lane == 0) @(posedge vif.adc_clk0);
+      else @(posedge vif.adc_clk1);
+      #(5.0);
+      if (lane == 0) vif.adc_rst0_n = 1'b1;
+      else vif.adc_rst1_n = 1'b1;
+      host_idle(50);
+      reg_expect(ADDR_STATUS, 32'h4, 32'h5);
+
+      control.push_back(CTRL_RUN | CTRL_LANE_EN | CTRL_RAMP_CHECK);
+      send_request(OP_WRITE, ADDR_CTRL, 16'd1, control);
+      restart = last_send_end;
+      recv_response(response);
+      recording[0] = restart;
+      recording[1] = 0.0;
+      forever begin
+        send_request(OP_READ, ADDR_STATUS, 16'd1, none);
+        recv_response(response);
+        if (response.words[0][STATUS_RECORDING]) begin
+          recording[1] = response.start_time;
+          break;
+        end
+        recording[0] = response.request_end;
+        if ($realtime > restart + 1.0e5) begin
+          fail("recording did not resume once lane_en was set again");
+          break;
+        end
+      end
+      if (recording[1] < restart + 300.0 * BLOCK_TIME ||
+          recording[0] > restart + 300.0 * BLOCK_TIME + 40.0 * LANE_PERIOD) begin
+        fail($sformatf("recording resumed %0.0f to %0.0f ns after lane_en was set again, expected START_BLOCK blocks",
+                       recording[0] - restart, recording[1] - restart));
+      end
+      reg_write1(ADDR_CTRL, CTRL_RUN | CTRL_LANE_EN | CTRL_RAMP_CHECK | CTRL_CLEAR_COUNTS);
+      #(100.0 * LANE_PERIOD);
+      reg_read(ADDR_LANE0_ERRORS, 3, values);
+      if (values[0] != 0 || values[1] != 0 || values[2] != 0) begin
+        fail($sformatf("ramp counters %0d %0d %0d after lane_en was set again", values[0], values[1], values[2]));
+      end
+    endtask
+
+    // An N_COH far below the specified 1,000 closes each interval while the replay of the one before
+    // still waits for the drains of its passes. It is the only way to a replay overrun from the pins.
+    task replay_overrun();
+      logic [31:0] values[$];
+      logic [31:0] value;
+      realtime     start;
+      int          waited [1];
+
+      allow_replay_overrun = 1'b1;
+      watchdog_limit = $realtime + 4.0e5;
+      values = '{32'd50, 32'd1, 32'd0, 32'd8};
+      reg_write(ADDR_N_COH, values);
+      reg_write1(ADDR_CTRL, CTRL_RUN | CTRL_LANE_EN);
+      lanes_start(0);
+      start = lane_start_time[0];
+      while ($realtime < start + real'(8 + 20 * 50 + 12) * BLOCK_TIME) host_idle(25);
+
+      // A replay takes about eight drains of 2 LAGS results, so every other interval is dropped and
+      // about nine of the twenty reach the banks.
+      reg_expect(ADDR_STATUS, 32'h9, 32'h9);
+      for (int band = 0; band < 4; band++) begin
+        reg_read1(band_addr(band, OFFSET_BAND_STATUS), value);
+        note($sformatf("band %0d: BAND_STATUS %08h after 20 intervals of 50 samples", band, value));
+        if (!value[BAND_REPLAY_OVERRUN] || value[15:0] < 4 || value[15:0] > 14) begin
+          fail($sformatf("band %0d: BAND_STATUS %08h after 20 intervals, each closed during the replay of the one before",
+                         band, value));
+        end
+      end
+
+      // stop at the summation boundary, then clear the sticky bits
+      reg_write1(ADDR_CTRL, CTRL_LANE_EN);
+      waited[0] = 0;
+      forever begin
+        reg_read1(ADDR_STATUS, value);
+        if (!value[STATUS_RECORDING] && value[11:8] == 4'h0) break;
+        waited[0]++;
+        if (waited[0] > 20) begin
+          fail($sformatf("STATUS %08h: still recording or busy with run at 0", value));
+          break;
+        end
+      end
+      reg_write1(ADDR_CTRL, CTRL_LANE_EN | CTRL_CLEAR_COUNTS);
+      reg_expect(ADDR_STATUS, 32'h0, 32'h8);
+      for (int band = 0; band < 4; band++) begin
+        reg_expect(band_addr(band, OFFSET_BAND_STATUS), 32'h0, 32'h6000_0000);
+      end
+      lanes_stop(0);
+      allow_replay_overrun = 1'b0;
+    endtask
+
+    // In test mode each of the top's two chains carries what is shifted into scan_in to scan_out,
+    // after as many shifts as it has flops, at most 8,192. Shifting leaves every flop at random, so
+    // this is the last step of its run.
+    task top_scan_chains();
+      logic [15:0] first [1];
+      logic [14:0] second [1];
+      bit          shifted [2][$];
+      int          matched [2][];
+      int          found [2];
+      int          shifts [1];
+      bit          value [1];
+
+      monitor_enable = 1'b0;
+      vif.scan_en = 1'b1;
+      vif.test_mode = 1'b1;
+      first[0] = 16'hACE1;
+      second[0] = 15'h1234;
+      found = '{0, 0};
+      for (int chain = 0; chain < 2; chain++) matched[chain] = new[8193];
+      shifts[0] = 0;
+      while ((found[0] == 0 || found[1] == 0) && shifts[0] < 8192 + 64) begin
+        @(negedge vif.core_clk);
+        for (int chain = 0; chain < 2; chain++) begin
+          value[0] = vif.scan_out[8 + chain];
+          for (int delay = 1; delay <= 8192 && delay <= shifted[chain].size(); delay++) begin
+            if (value[0] == shifted[chain][shifted[chain].size() - delay]) begin
+              matched[chain][delay]++;
+            end else begin
+              matched[chain][delay] = 0;
+            end
+            if (matched[chain][delay] >= 64 && found[chain] == 0) found[chain] = delay;
+          end
+        end
+        first[0] = {first[0][14:0], first[0][15] ^ first[0][13] ^ first[0][12] ^ first[0][10]};
+        second[0] = {second[0][13:0], second[0][14] ^ second[0][13]};
+        vif.scan_in[8] = first[0][0];
+        vif.scan_in[9] = second[0][0];
+        shifted[0].push_back(first[0][0]);
+        shifted[1].push_back(second[0][0]);
+        shifts[0]++;
+      end
+      for (int chain = 0; chain < 2; chain++) begin
+        if (found[chain] == 0) begin
+          fail($sformatf("scan_out[%0d] does not follow scan_in[%0d] in test mode within 8192 shifts", 8 + chain,
+                         8 + chain));
+        end else begin
+          note($sformatf("scan_out[%0d] follows scan_in[%0d] %0d shifts later", 8 + chain, 8 + chain, found[chain]));
+        end
+      end
+
+      vif.test_mode = 1'b0;
+      vif.scan_en = 1'b0;
+      vif.scan_in = 10'h000;
+      #(20.0);
+      if (vif.scan_out != 10'h000) fail($sformatf("scan_out %03h once test_mode is 0 again", vif.scan_out));
     endtask
 
     task run();
