@@ -63,3 +63,14 @@ scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
 reason = "the top's synchronized core reset, synchronized again inside the partition"
+
+# coverage: code that no input sequence at the chip's pins reaches
+[[coverage.exclude]]
+module = "band_drain"
+text = ["if (move) begin"]
+reason = "the stages stop only while res_ready is low, which the chip's receive register never drives because each band reaches a bank only with every eighth result while a bank grants within five cycles; with res_ready at 1 the output takes the power register in every cycle that does not offer a result, and squares come in pairs at most every other cycle"
+
+[[coverage.exclude]]
+module = "band_writer"
+text = ["full ? 14'h3FFF : count"]
+reason = "the chip closes every interval within 16,384 samples (N_COH has 14 bits, 0 counting as 16,384) and applies settings, which restarts the writer, before recording after an abandoned interval, so the count never passes 16,383 between a close and the next sample"
