@@ -13,6 +13,7 @@ export NUM_CORES := $(THREADS)
 
 include flow/ddm_band/rules.mk
 include flow/phrae_ddm/rules.mk
+include tb/sims.mk
 
 cases:
 	$(PYTHON) -m model.generate_cases
@@ -48,7 +49,7 @@ bench-bank-pipeline:
 early-chip-synth: phrae_ddm-synth
 	signoff run signoff/phrae_ddm.toml --early build/phrae_ddm/1_synth.v
 
-check: model-test bench-bank-pipeline bench-band bench-chip ddm_band-place ddm_band-early ddm_band-floorplan-check early-chip-synth
+check: model-test bench-bank-pipeline bench-band bench-chip fourstate ddm_band-place ddm_band-early ddm_band-floorplan-check scan-shift-band early-chip-synth
 
 clean:
 	rm -rf build/ddm_band build/phrae_ddm build/signoff
