@@ -4,19 +4,21 @@ PHRAE_DDM_BAND_RESULTS ?= build/ddm_band/results/ihp-sg13g2/ddm_band/base
 PHRAE_DDM_TIMING ?= $(PHRAE_DDM_BUILD)/timing
 PHRAE_DDM_TIMING_THREADS ?= 4
 
-# final netlists and extracted parasitics, % for the corner
-PHRAE_DDM_TIMING_CHIP_NETLIST ?= $(PHRAE_DDM_BUILD)/6_final.v
+# final databases and extracted parasitics, % for the corner
+PHRAE_DDM_TIMING_CHIP_ODB ?= $(PHRAE_DDM_BUILD)/6_final.odb
 PHRAE_DDM_TIMING_CHIP_SPEF ?= $(PHRAE_DDM_BUILD)/6_final_%.spef
-PHRAE_DDM_TIMING_BAND_NETLIST ?= $(PHRAE_DDM_BAND_RESULTS)/6_final.v
+PHRAE_DDM_TIMING_BAND_ODB ?= $(PHRAE_DDM_BAND_RESULTS)/6_final.odb
 PHRAE_DDM_TIMING_BAND_SPEF ?= $(PHRAE_DDM_BAND_RESULTS)/6_final_%.spef
+PHRAE_DDM_TIMING_CHIP_NETLIST ?= $(PHRAE_DDM_TIMING)/netlists/phrae_ddm.v
+PHRAE_DDM_TIMING_BAND_NETLIST ?= $(PHRAE_DDM_TIMING)/netlists/ddm_band.v
 PHRAE_DDM_TIMING_PARASITICS ?= extracted
 
-# Development only: PHRAE_DDM_TIMING_INPUTS=estimate takes placed netlists and
-# estimated wires from phrae_ddm-timing-estimate. Every figure is then marked
-# as resting on estimates.
+# Development only: PHRAE_DDM_TIMING_INPUTS=estimate takes the netlists and
+# estimated wires that phrae_ddm-timing-estimate writes from placed databases.
+# Every figure is then marked as resting on estimates.
 PHRAE_DDM_TIMING_ESTIMATE := $(PHRAE_DDM_TIMING)/estimate
-PHRAE_DDM_TIMING_CHIP_ODB ?= $(PHRAE_DDM_BUILD)/3_place.odb
-PHRAE_DDM_TIMING_BAND_ODB ?= $(lastword $(wildcard $(addprefix $(PHRAE_DDM_BAND_RESULTS)/,3_place.odb 4_cts.odb 5_1_grt.odb 6_final.odb)))
+PHRAE_DDM_TIMING_PLACED_CHIP ?= $(PHRAE_DDM_BUILD)/3_place.odb
+PHRAE_DDM_TIMING_PLACED_BAND ?= $(lastword $(wildcard $(addprefix $(PHRAE_DDM_BAND_RESULTS)/,3_place.odb 4_cts.odb 5_1_grt.odb)))
 ifeq ($(PHRAE_DDM_TIMING_INPUTS),estimate)
 PHRAE_DDM_TIMING_CHIP_NETLIST := $(PHRAE_DDM_TIMING_ESTIMATE)/phrae_ddm.v
 PHRAE_DDM_TIMING_CHIP_SPEF := $(PHRAE_DDM_TIMING_ESTIMATE)/phrae_ddm.spef
@@ -24,6 +26,8 @@ PHRAE_DDM_TIMING_BAND_NETLIST := $(PHRAE_DDM_TIMING_ESTIMATE)/ddm_band.v
 PHRAE_DDM_TIMING_BAND_SPEF := $(PHRAE_DDM_TIMING_ESTIMATE)/ddm_band.spef
 PHRAE_DDM_TIMING_PARASITICS := estimated
 endif
+PHRAE_DDM_TIMING_NETLISTS := $(PHRAE_DDM_TIMING_CHIP_NETLIST) $(PHRAE_DDM_TIMING_BAND_NETLIST)
+PHRAE_DDM_TIMING_OPENROAD = openroad -no_init -no_splash -threads $(PHRAE_DDM_TIMING_THREADS) -exit scripts/timing_netlist.tcl
 
 # One sta session: 'run NAME SCRIPT' with the shell variables mode and corner
 # set. It prints the session's verdicts and fails where the script failed or
@@ -46,7 +50,7 @@ PHRAE_DDM_TIMING_RUN = run() { \
 .PHONY: phrae_ddm-timing phrae_ddm-flat-timing phrae_ddm-clock-report phrae_ddm-lane-report phrae_ddm-timing-estimate
 
 # all three, every session run even after a miss
-phrae_ddm-timing:
+phrae_ddm-timing: $(PHRAE_DDM_TIMING_NETLISTS)
 	@failed=0; \
 	for target in phrae_ddm-flat-timing phrae_ddm-clock-report phrae_ddm-lane-report; do \
 	  $(MAKE) --no-print-directory -f $(PHRAE_DDM_TIMING_MAKEFILE) $$target || failed=1; \
@@ -54,7 +58,7 @@ phrae_ddm-timing:
 	exit $$failed
 
 # setup at slow, hold at slow and fast, both modes, flat across the partitions
-phrae_ddm-flat-timing:
+phrae_ddm-flat-timing: $(PHRAE_DDM_TIMING_NETLISTS)
 	@mkdir -p $(PHRAE_DDM_TIMING)/logs
 	@$(PHRAE_DDM_TIMING_RUN); failed=0; \
 	for mode in func shift; do \
@@ -65,12 +69,12 @@ phrae_ddm-flat-timing:
 	exit $$failed
 
 # core_clk insertion and chip-wide skew, lane clock insertion
-phrae_ddm-clock-report:
+phrae_ddm-clock-report: $(PHRAE_DDM_TIMING_NETLISTS)
 	@mkdir -p $(PHRAE_DDM_TIMING)/logs
 	@$(PHRAE_DDM_TIMING_RUN); mode=func; corner=slow; run clock_func_slow scripts/clock_report.tcl
 
 # the lane report for hand-off, from both corners
-phrae_ddm-lane-report:
+phrae_ddm-lane-report: $(PHRAE_DDM_TIMING_NETLISTS)
 	@mkdir -p $(PHRAE_DDM_TIMING)/logs
 	@rm -f $(PHRAE_DDM_TIMING)/lane_slow.tsv $(PHRAE_DDM_TIMING)/lane_fast.tsv $(PHRAE_DDM_TIMING)/lane_report.rst
 	@$(PHRAE_DDM_TIMING_RUN); failed=0; mode=func; \
@@ -81,13 +85,30 @@ phrae_ddm-lane-report:
 	  --fast $(PHRAE_DDM_TIMING)/lane_fast.tsv --out $(PHRAE_DDM_TIMING)/lane_report.rst || failed=1; \
 	exit $$failed
 
+# Timing netlists from the final databases. The flow's own netlists leave out
+# the antenna diodes, whose pins the extracted SPEF names. A database that does
+# not exist stops the run with its name.
+phrae_ddm_timing_need = $(if $(wildcard $(1)),$(1),phrae_ddm-timing-missing/$(1))
+phrae_ddm-timing-missing/%:
+	@echo "FAIL  cannot read $*; flat timing needs both levels' final databases and extracted SPEF"; exit 2
+
+$(PHRAE_DDM_TIMING)/netlists/phrae_ddm.v: $(call phrae_ddm_timing_need,$(PHRAE_DDM_TIMING_CHIP_ODB))
+	@mkdir -p $(@D)
+	NETLIST_ODB=$< NETLIST=$@.new $(PHRAE_DDM_TIMING_OPENROAD) > $@.log 2>&1 || { tail -20 $@.log; exit 2; }
+	mv $@.new $@
+
+$(PHRAE_DDM_TIMING)/netlists/ddm_band.v: $(call phrae_ddm_timing_need,$(PHRAE_DDM_TIMING_BAND_ODB))
+	@mkdir -p $(@D)
+	NETLIST_ODB=$< NETLIST=$@.new $(PHRAE_DDM_TIMING_OPENROAD) > $@.log 2>&1 || { tail -20 $@.log; exit 2; }
+	mv $@.new $@
+
 phrae_ddm-timing-estimate:
-	@test -s "$(PHRAE_DDM_TIMING_CHIP_ODB)" || { echo "FAIL  no placed chip at '$(PHRAE_DDM_TIMING_CHIP_ODB)'"; exit 2; }
-	@test -s "$(PHRAE_DDM_TIMING_BAND_ODB)" || { echo "FAIL  no placed partition at '$(PHRAE_DDM_TIMING_BAND_ODB)'"; exit 2; }
+	@test -s "$(PHRAE_DDM_TIMING_PLACED_CHIP)" || { echo "FAIL  no placed chip at '$(PHRAE_DDM_TIMING_PLACED_CHIP)'"; exit 2; }
+	@test -s "$(PHRAE_DDM_TIMING_PLACED_BAND)" || { echo "FAIL  no placed partition at '$(PHRAE_DDM_TIMING_PLACED_BAND)'"; exit 2; }
 	@mkdir -p $(PHRAE_DDM_TIMING_ESTIMATE)
-	ESTIMATE_ODB=$(PHRAE_DDM_TIMING_CHIP_ODB) ESTIMATE_SPEF=$(PHRAE_DDM_TIMING_ESTIMATE)/phrae_ddm.spef \
-	  ESTIMATE_NETLIST=$(PHRAE_DDM_TIMING_ESTIMATE)/phrae_ddm.v openroad -no_init -no_splash -threads \
-	  $(PHRAE_DDM_TIMING_THREADS) -exit scripts/timing_estimate.tcl > $(PHRAE_DDM_TIMING_ESTIMATE)/phrae_ddm.log 2>&1
-	ESTIMATE_ODB=$(PHRAE_DDM_TIMING_BAND_ODB) ESTIMATE_SPEF=$(PHRAE_DDM_TIMING_ESTIMATE)/ddm_band.spef \
-	  ESTIMATE_NETLIST=$(PHRAE_DDM_TIMING_ESTIMATE)/ddm_band.v openroad -no_init -no_splash -threads \
-	  $(PHRAE_DDM_TIMING_THREADS) -exit scripts/timing_estimate.tcl > $(PHRAE_DDM_TIMING_ESTIMATE)/ddm_band.log 2>&1
+	NETLIST_ODB=$(PHRAE_DDM_TIMING_PLACED_CHIP) NETLIST=$(PHRAE_DDM_TIMING_ESTIMATE)/phrae_ddm.v \
+	  ESTIMATE_SPEF=$(PHRAE_DDM_TIMING_ESTIMATE)/phrae_ddm.spef $(PHRAE_DDM_TIMING_OPENROAD) \
+	  > $(PHRAE_DDM_TIMING_ESTIMATE)/phrae_ddm.log 2>&1 || { tail -20 $(PHRAE_DDM_TIMING_ESTIMATE)/phrae_ddm.log; exit 2; }
+	NETLIST_ODB=$(PHRAE_DDM_TIMING_PLACED_BAND) NETLIST=$(PHRAE_DDM_TIMING_ESTIMATE)/ddm_band.v \
+	  ESTIMATE_SPEF=$(PHRAE_DDM_TIMING_ESTIMATE)/ddm_band.spef $(PHRAE_DDM_TIMING_OPENROAD) \
+	  > $(PHRAE_DDM_TIMING_ESTIMATE)/ddm_band.log 2>&1 || { tail -20 $(PHRAE_DDM_TIMING_ESTIMATE)/ddm_band.log; exit 2; }
