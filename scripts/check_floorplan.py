@@ -3,7 +3,8 @@
 Run inside OpenROAD from the project root:
     openroad -python -exit scripts/check_floorplan.py LEVEL DATABASE [--final]
 LEVEL is ddm_band or phrae_ddm. The flow settings come from flow/LEVEL/config.mk
-and the routing layers from signoff/LEVEL.limits.toml.
+and the routing layers from signoff/LEVEL.limits.toml. --final marks the
+partition's routed final database, on which its utilization is judged.
 """
 
 import fnmatch
@@ -54,8 +55,22 @@ def layer_number(tech, name):
 
 
 def is_filler(master):
-    return master.getType() in ("CORE_SPACER", "CORE_ANTENNACELL", "CORE_WELLTAP", "ENDCAP") \
+    return master.getType() in ("CORE_SPACER", "CORE_WELLTAP") or master.getType().startswith("ENDCAP") \
         or master.getName().startswith(("sg13g2_fill", "sg13g2_decap"))
+
+
+def is_repeater(master):
+    """A buffer, inverter or delay cell: one signal input, one signal output, no state."""
+    if master.isBlock() or master.isSequential():
+        return False
+    inputs = [t for t in master.getMTerms() if t.getSigType() == "SIGNAL" and t.getIoType() == "INPUT"]
+    outputs = [t for t in master.getMTerms() if t.getSigType() == "SIGNAL" and t.getIoType() == "OUTPUT"]
+    return len(inputs) == 1 and len(outputs) == 1
+
+
+def is_routed(block):
+    return any(net.getWire() is not None for net in block.getNets()
+               if net.getSigType() not in ("POWER", "GROUND"))
 
 
 def check_routing(block, limits):
@@ -203,6 +218,13 @@ def check_band(block, final):
 
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
     check(len(macros) == 2, f"two SRAMs ({len(macros)})")
+
+    # utilization against the specification's 52%: standard cells, as sign-off counts them, over the
+    # core less the SRAM footprints
+    target = 52.0
+    tolerance = 2.0
+    setting = 100 * float(flow["BAND_UTILIZATION"][0])
+    check(abs(setting - target) < 0.05, f"flow sizes the outline for {setting:.1f}% ({target:.0f}%)")
     cell_area = 0.0
     for inst in block.getInsts():
         master = inst.getMaster()
@@ -211,14 +233,17 @@ def check_band(block, final):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     footprints = sum((b[2] - b[0]) * (b[3] - b[1]) for b in (box_um(block, m.getBBox()) for m in macros))
     utilization = 100 * cell_area / (core_area - footprints)
-    target = 100 * float(flow["BAND_UTILIZATION"][0])
+    print(f"figure utilization_pct {utilization:.2f} ({cell_area:.0f} um2 of cells over "
+          f"{core_area - footprints:.0f} um2)")
     if final:
-        check(abs(utilization - target) <= 2.0,
-              f"utilization {utilization:.1f}% within 2 points of {target:.0f}%")
+        check(is_routed(block), "the final database is routed")
+        check(abs(utilization - target) <= tolerance,
+              f"utilization {utilization:.1f}% within {tolerance:.0f} points of {target:.0f}%")
     else:
-        # repair, the clock tree and hold buffers only add cells after placement
-        check(utilization <= target + 2.0,
-              f"utilization at placement {utilization:.1f}% (final target {target:.0f}%)")
+        # the clock tree, hold and repair buffers only add cells after placement
+        check(utilization <= target + tolerance,
+              f"utilization at placement {utilization:.1f}% at most {target + tolerance:.0f}% "
+              f"(final {target:.0f}% within {tolerance:.0f} points)")
     print(f"note  sign-off's utilisation counts the SRAMs: "
           f"{100 * (cell_area + footprints) / core_area:.1f}%")
 
@@ -321,12 +346,43 @@ def check_chip(block):
         check(inst.getOrient() == wanted, f"{inst.getName()} in the {'north' if north else 'south'} row "
               f"is {inst.getOrient()} ({wanted})")
 
+    # partitions in one row, band 0 in the west
     partitions = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == "ddm_band"),
                         key=lambda inst: inst.getBBox().xMin())
     check(len(partitions) == 4, f"four band partitions ({len(partitions)})")
+    bands = [int(re.search(r"(\d+)$", inst.getName()).group(1)) for inst in partitions]
+    check(bands == sorted(bands), f"bands in order from the west: {[inst.getName() for inst in partitions]}")
+    rows = {(inst.getBBox().yMin(), inst.getBBox().yMax()) for inst in partitions}
+    check(len(rows) == 1, f"partitions in one row: {sorted(box_um(block, inst.getBBox())[1] for inst in partitions)}")
+
+    # plain channels: the specification's 40 um at most, with wires and repeaters only
+    limit = 40.0
+    widest = 0.0
     for west, east in zip(partitions, partitions[1:]):
-        channel = microns(block, east.getBBox().xMin() - west.getBBox().xMax())
-        check(0 <= channel <= 40.0, f"channel {west.getName()} to {east.getName()} {channel:.2f} um (at most 40)")
+        low = max(west.getBBox().yMin(), east.getBBox().yMin())
+        high = min(west.getBBox().yMax(), east.getBBox().yMax())
+        left = west.getBBox().xMax()
+        right = east.getBBox().xMin()
+        channel = microns(block, right - left)
+        widest = max(widest, channel)
+        check(0 < channel <= limit, f"channel {west.getName()} to {east.getName()} {channel:.2f} um "
+              f"(at most {limit:.0f})")
+        repeaters = 0
+        others = {}
+        for inst in block.getInsts():
+            box = inst.getBBox()
+            master = inst.getMaster()
+            if not (box.xMin() < right and box.xMax() > left and box.yMin() < high and box.yMax() > low):
+                continue
+            if master.isBlock() or is_filler(master) or master.getType() == "CORE_ANTENNACELL":
+                continue
+            if is_repeater(master):
+                repeaters += 1
+            else:
+                others[master.getName()] = others.get(master.getName(), 0) + 1
+        check(not others, f"channel {west.getName()} to {east.getName()} holds {repeaters} repeaters "
+              f"and no other cell: {others}")
+    print(f"figure channel_max_um {widest:.2f}")
 
     limits = tomllib.load(open("signoff/phrae_ddm.limits.toml", "rb"))
     check_routing(block, limits)
