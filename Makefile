@@ -14,6 +14,7 @@ export NUM_CORES := $(THREADS)
 include flow/ddm_band/rules.mk
 include flow/phrae_ddm/rules.mk
 include tb/sims.mk
+include flow/phrae_ddm/scripts.mk
 
 cases:
 	$(PYTHON) -m model.generate_cases
