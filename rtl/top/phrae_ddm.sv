@@ -795,10 +795,12 @@ module phrae_ddm (
     .read_data      (read_data[255:224])
   );
 
-  // the last result of an interval is bin 15, lag LAGS - 1
+  // The last result of an interval is bin 15, lag LAGS - 1. The check waits
+  // for the reset pin, since a gate-level netlist starts from random state
+  // and takes its reset only at the first clock edge.
   for (genvar b = 0; b < 4; b++) begin : g_lags_check
     always_ff @(posedge core_clk_p2c) begin
-      if (res_valid[b] && res_end[b]) begin
+      if (core_rst_n_p2c && core_rst_sync_n && res_valid[b] && res_end[b]) begin
         partition_lags_match: assert (res_lag[b] == 6'(LAGS - 1));
       end
     end
