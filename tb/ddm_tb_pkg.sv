@@ -2414,7 +2414,7 @@ package ddm_tb_pkg;
       while ($realtime < start + real'(8 + 20 * 50 + 12) * BLOCK_TIME) host_idle(25);
 
       // A replay takes about eight drains of 2 LAGS results, so every other interval is dropped and
-      // about nine of the twenty reach the banks.
+      // about half of the twenty reach the banks.
       reg_expect(ADDR_STATUS, 32'h9, 32'h9);
       for (int band = 0; band < 4; band++) begin
         reg_read1(band_addr(band, OFFSET_BAND_STATUS), value);
