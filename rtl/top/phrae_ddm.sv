@@ -797,10 +797,11 @@ module phrae_ddm (
 
   // The last result of an interval is bin 15, lag LAGS - 1. The check waits
   // for the reset pin, since a gate-level netlist starts from random state
-  // and takes its reset only at the first clock edge.
+  // and takes its reset only at the first clock edge, and it rests in test
+  // mode, where the chains of a netlist shift through every flop.
   for (genvar b = 0; b < 4; b++) begin : g_lags_check
     always_ff @(posedge core_clk_p2c) begin
-      if (core_rst_n_p2c && core_rst_sync_n && res_valid[b] && res_end[b]) begin
+      if (core_rst_n_p2c && core_rst_sync_n && !test_mode_p2c && res_valid[b] && res_end[b]) begin
         partition_lags_match: assert (res_lag[b] == 6'(LAGS - 1));
       end
     end
