@@ -9,10 +9,12 @@ PYTHON ?= python3
 THREADS ?= 4
 export NUM_CORES := $(THREADS)
 
-.PHONY: check cases model-test bench-band bench-chip bench-bank-pipeline early-chip-synth signoff clean
+.PHONY: check cases model-test bench-band bench-chip bench-bank-pipeline early-chip-synth signoff clean \
+  ddm_band-utilization phrae_ddm-floorplan-check ir-sum
 
 include flow/ddm_band/rules.mk
 include flow/phrae_ddm/rules.mk
+include flow/phrae_ddm/gds.mk
 include tb/sims.mk
 include flow/phrae_ddm/scripts.mk
 
@@ -24,10 +26,10 @@ model-test:
 
 # function checks of each level; the partition is tested where it stands, through the chip bench
 bench-band:
-	signoff run signoff/ddm_band.toml --only lock,design,bench,mutants
+	signoff run signoff/ddm_band.toml --only lock,design,bench,coverage,mutants
 
 bench-chip:
-	signoff run signoff/phrae_ddm.toml --only lock,design,bench,mutants
+	signoff run signoff/phrae_ddm.toml --only lock,design,bench,coverage,mutants
 
 # bank read-modify-write pipeline alone: forwarding, saturation, arbitration
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -51,6 +53,31 @@ early-chip-synth: phrae_ddm-synth
 	signoff run signoff/phrae_ddm.toml --early build/phrae_ddm/1_synth.v
 
 check: model-test bench-bank-pipeline bench-band bench-chip fourstate ddm_band-place ddm_band-early ddm_band-floorplan-check scan-shift-band early-chip-synth
+
+# the partition's utilization on its final database, the chip's channels, and
+# the IR drop of both levels added per rail
+ddm_band-utilization: $(BAND_RESULTS)/6_final.odb
+	openroad -python -no_splash -exit scripts/check_floorplan.py ddm_band $< --final
+
+phrae_ddm-floorplan-check: $(PHRAE_DDM_BUILD)/6_final.odb
+	openroad -python -no_splash -exit scripts/check_floorplan.py phrae_ddm $<
+
+ir-sum:
+	$(PYTHON) scripts/ir_sum.py build/signoff/ddm_band/report.json build/signoff/phrae_ddm/report.json
+
+# Every level from its sources to GDS, sign-off on each, then the project's own
+# checks. Each step runs even after another has failed, and the target fails
+# if any did.
+SIGNOFF_SCRIPTS := fourstate scan-shift-band scan-shift-chip phrae_ddm-timing ddm_band-utilization \
+  phrae_ddm-floorplan-check ir-sum
+signoff: ddm_band-views phrae_ddm-gds
+	@status=0; \
+	signoff run signoff/ddm_band.toml || status=1; \
+	signoff run signoff/phrae_ddm.toml || status=1; \
+	for target in $(SIGNOFF_SCRIPTS); do \
+	  $(MAKE) --no-print-directory $$target || { echo "make signoff: $$target failed"; status=1; }; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf build/ddm_band build/phrae_ddm build/signoff
