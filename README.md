@@ -19,65 +19,78 @@ map banks north and south of them, the pad ring around.
 Status
 ------
 
-Both levels are placed on their floorplans. The partition's flow also reaches a
-routed final database, so far on a copy of an earlier placement
-(`runs/band_route_2.rst`). The chip is not routed, and the design is not
-signed off. The table gives the targets of the specification against
-what has been measured, with the run that measured each figure. Slack before
-the clock tree is with ideal clocks.
+The partition is routed to GDS and has had a whole sign-off run. The chip
+is placed, its scan chains are stitched and its clock trees are built, and
+its routing is in progress; it has had no whole sign-off run, and the design
+is not signed off. The table gives the targets of the specification against
+what has been measured, with the run that measured each figure. Figures
+marked "estimate" rest on wires estimated from placement.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| map cycles, 0.1 ms, four bands | at most 8,000 | 8,000 (drain 102 beside it) | bench run `workload`, commit 9779d7d |
-| chip bench on RTL | 12 runs pass, under 40 s | 12 pass, 28 s | `signoff run signoff/phrae_ddm.toml --only bench`, commit 9779d7d |
-| mutants caught, chip | 26 of 30 and 14 of 20 | 26 of 30, 14 of 20 | `signoff run signoff/phrae_ddm.toml --only mutants`, commit 9779d7d |
-| mutants caught, partition | 26 of 30 and 14 of 20 | 28 of 30, 14 of 20 | `signoff run signoff/ddm_band.toml --only mutants`, commit 9779d7d |
-| partition placed WNS, func, slow | at least -0.49 ns (5%) | +0.261 ns, TNS 0 | `runs/band_place_2.rst` |
-| chip placed WNS, core_clk, func, slow | at least -0.49 ns (5%) | +0.176 ns, TNS 0 | `runs/chip_place_1.rst` |
-| lane capture slack (design review R1) | no violation | setup -3.17 ns slow, hold -0.56 ns fast (placed) | `runs/chip_place_1.rst` |
-| partition instances | 17,000 planned, 34,000 ceiling | 28,883 placed at LAGS = 24 | `runs/band_sizing.rst` |
+| map cycles, 0.1 ms, four bands | at most 8,000 | 8,000 (drain 102 beside it) | sign-off bench, `runs/band_signoff_1.rst` |
+| chip bench on RTL, 12 runs | all pass | all pass, 26 to 38 s of simulation | `signoff run signoff/phrae_ddm.toml --only bench`, commit 6fadd2b |
+| coverage, lines and branches | 90% each | chip 99.7% and 99.2%, partition 100% and 99.5% | `--only coverage` on both levels, commit 6fadd2b |
+| mutants caught, chip | 26 of 30 and 14 of 20 | 26 of 30, 14 of 20 | `--only mutants`, commit 6fadd2b |
+| mutants caught, partition | 26 of 30 and 14 of 20 | 29 of 30, 16 of 20 | `runs/band_signoff_1.rst` |
+| partition sign-off, whole run | SIGNOFF PASS | 27 checks pass; gatesim failed on a chip assertion, fixed and passed 24 of 24 in a rerun | `runs/band_signoff_1.rst` |
+| partition setup and hold, both modes, three corners, extracted | no violation | setup +0.117 ns (func, slow), +14.01 ns (shift); hold +0.087 ns (fast) | `runs/band_signoff_1.rst` |
+| partition clock tree (0.3 ns of the chip's skew) | about 2 ns, at most 0.3 ns spread | 1.953 ns mean, 0.215 ns spread, slow | `runs/band_signoff_1.rst` |
+| partition static IR drop | 1.5% | 0.088% VDD, 0.069% VSS | `runs/band_signoff_1.rst` |
+| partition drc and lvs | no violation | 0 and clean | `runs/band_signoff_1.rst` |
+| partition utilization, cells over core less SRAMs | 52% at the final design | 55.3% on the final database (47.8% at placement) | `scripts/check_floorplan.py --final` |
+| partition instances | 17,000 planned, 34,000 ceiling | 28,883 placed, 31,763 final at LAGS = 24 | `runs/band_sizing.rst` |
 | top instances | 15,000 planned, 30,000 ceiling | 38,104 placed | `runs/chip_place_1.rst` |
-| partition utilization, cells over core less SRAMs | 52% at the final design | 47.9% at placement | `runs/band_place_1.rst` |
-| partition channels | at most 40 um | 40 um | floorplan check on `chip_place_1` |
-| partition routed, extracted, sign-off timing | no violation | setup +0.192 ns, hold +0.085 ns (earlier RTL) | `runs/band_route_2.rst` |
-| partition clock tree (0.3 ns of the chip's skew) | about 2 ns insertion, at most 0.3 ns spread | 1.917 ns mean, 0.204 ns spread, slow | `runs/band_route_2.rst` |
-| core_clk insertion, pad to any sink | at most 5.9 ns | not measured, no chip clock tree | |
-| core_clk skew, chip-wide | at most 0.8 ns | not measured | |
-| lane clock insertion | at most 3.5 ns | not measured | |
-| per-lane skew, clock minus data | at most 0.4 ns at each corner | not measured | |
-| static IR drop | 1.5% a level, 3% in all | not measured | |
-| setup and hold, both modes, both corners | no violation | not measured after routing | |
+| partition channels | at most 40 um, plain | 40 um; 11 flops and 5 tie cells of bank 1 left in two channels | `scripts/check_floorplan.py` on the chip's `4_cts` |
+| core_clk insertion, pad to any sink | at most 5.9 ns | 3.81 to 5.33 ns, estimate without derates | `runs/chip_route_1.rst` |
+| core_clk skew, chip-wide | at most 0.8 ns | 1.52 ns, estimate | `runs/chip_route_1.rst` |
+| lane clock insertion | at most 3.5 ns | 2.25 and 1.93 ns, estimate | `runs/lane_capture_1.rst` |
+| per-lane skew, clock minus data | at most 0.4 ns at each corner | 0.225 and 0.196 ns slow, 0.094 and 0.077 ns fast, estimate | `runs/lane_capture_1.rst` |
+| lane capture slack (design review R1) | no violation | setup -0.97 and -1.25 ns slow, hold -1.41 and -1.24 ns fast, estimate | `runs/lane_capture_1.rst` |
+| chip setup and hold, both modes | no violation | not measured after routing | |
+| static IR drop, both levels added | 3% a rail | partition only so far | `scripts/ir_sum.py` |
+| scan shift through every chain | every chain returns its pattern | partition 2 of 2 (final), chip 10 of 10 (after the clock tree) | `make scan-shift-band`, `make scan-shift-chip` |
+| four-state control outputs after reset | never unknown | 68 checks pass | `make fourstate` |
 
-Open items are listed in `signoff/pending`, each with its figure. The main
-ones are the lane capture, which the design review shows cannot close at both
-corners with a fixed delay (three designs are to be tried and the best kept as
-a listed miss), and the size of both levels, which is above the planned size at the
-smallest accepted `LAGS`. The top's two scan chains are not stitched, and the
-front end and the link are not yet fenced to their strips along the west and
-east pads.
+Every miss stands in `signoff/pending` with its figure: the lane capture
+(design 1 of three), the size of both levels, the partition's utilization,
+cells left in two channels, the chip's clock insertion and skew, and the
+project's checks that need the routed chip (flat timing, the lane report from
+extracted parasitics, the scan shift on the routed chip and the IR drop of
+both levels).
+
+RTL is not frozen yet: a probe run found that three requests dropped during
+one core reset are counted as two (below), and the fix changes the link.
 
 Known gaps in verification
 --------------------------
 
-These survive the mutant check or are not covered, and are listed so that a
-later test can close them:
+These survive the mutant check, are not covered, or are misses that a probe
+found, and are listed so that a later test can close them:
 
+- Three or more requests dropped during one core reset are counted as two in
+  `LINK_ERRORS`, since the crossing of the drop event keeps one event in
+  flight and one pending (`rtl/link/link_event_sync.sv`). The committed run
+  drops two, which counts right.
 - The result skid buffers at the partition edges and the partitions' drain
-  stall are never exercised from the pins. Each bank keeps one request
-  register per source and a band's consecutive results go to different banks,
-  so `res_ready` never falls in any run, the contention run included.
+  stall are never exercised from the pins, since each band reaches a bank only
+  with every eighth result and a bank grants within five cycles. Sign-off's
+  coverage excludes them with that reason.
 - Round-robin order in the bank arbiters does not show at the pins, since no
   request waits more than one cycle.
-- Every case has an even `N_COH`, which masks a fault in the saved code phase
-  that toggles each cycle. A case with an odd `N_COH` would show it.
 - Clock-gate enables that only save power, the reset value of a synchronizer
   stage, and the sample buffer's 16,384-sample limit are not observable within
   the bench's limits (`N_COH` at most 10,000).
+- The interface manual does not say what becomes of a response still queued
+  in the core when the host resets, so that path is not tested.
+- The partition's 32-bit result saturation, the 65,535 limit of `LANE_DROPS`
+  and of the ramp counters, and the block index at 2^32 - 1 are reachable but
+  not reached.
 - The response latency limits in the `registers` run (16 host cycles for a
   one-word read) are the bench's own, since the interface manual gives none.
-- Gate-level simulation, coverage, the scan shift simulation through every
-  chain and the four-state check of control outputs after reset have not
-  been run.
+- The four-state check covers the idle chip after reset only, and Icarus
+  lets unknowns pass through `if` and `case`. The scan shift simulation has
+  no delays, so hold across the lockup latches is left to timing.
 
 Repository
 ----------
@@ -93,7 +106,7 @@ Repository
 | `flow/` | ORFS synthesis settings and the own Tcl stages of each level |
 | `signoff/` | sign-off configurations and the pending list; `*.limits.toml` are the specification's locked limits |
 | `runs/` | table of runs (`runs.rst`) and a record of each run that decided something |
-| `scripts/` | the floorplan and scan check |
+| `scripts/` | the project's own checks: floorplan and utilization, scan shift, four-state, flat timing, clock and lane reports, IR drop of both levels |
 
 Tools
 -----
@@ -112,12 +125,25 @@ The test command, which CI runs through `.ci/run`, is
     make check
 
 It runs the model's unit tests, the bank-level testbench,
-`signoff run --only lock,design,bench,mutants` on both levels, the partition
-flow through placement (which stops on an unconstrained endpoint, a constraint
-that matches nothing, an illegal macro or an unconnected supply), the early
-sign-off run on the placed partition and on the synthesized chip, and the
-floorplan and scan check. A run in a fresh clone took 17 minutes.
+`signoff run --only lock,design,bench,coverage,mutants` on both levels, the
+four-state check after reset, the partition flow through placement (which
+stops on an unconstrained endpoint, a constraint that matches nothing, an
+illegal macro or an unconnected supply), the early sign-off run on the placed
+partition and on the synthesized chip, the floorplan and scan check, and the
+scan shift through the placed partition's chains. A run in a fresh clone took
+17 minutes before coverage, the four-state check and the scan shift joined.
 
-Other targets: `make cases` regenerates `tests/cases/` from the model,
-`make ddm_band-place` and `make phrae_ddm-place` build each level through
-placement, with a database after each stage in `build/`.
+    make signoff
+
+rebuilds both levels from the sources to GDS, runs `signoff` whole on each,
+then the project's own checks, which cover what the command does not
+measure: the four-state check, the scan shift through every chain of both
+levels, flat timing across the hierarchy with the core clock's insertion and
+skew and the lane report (`flow/phrae_ddm/scripts.mk`), the partition's
+final utilization, the chip's channels, and the IR drop of both levels added
+per rail. It takes hours and runs outside CI.
+
+Other targets: `make cases` regenerates `tests/cases/` from the model, and
+`make ddm_band-views`, `make phrae_ddm-route` and `make phrae_ddm-gds` build
+each level's stages, with a database after each stage in `build/`. A stage is
+rebuilt when the content of its inputs changes.
