@@ -1,7 +1,8 @@
 Lane capture, design 1: balanced delay chains
 =============================================
 
-Run: the chip's clock tree stage (``make phrae_ddm-cts``) at commit 3d559b3,
+Run: the chip's clock tree stage (``make phrae_ddm-cts``) at commit 3d559b3 with
+the routed partition's views,
 slow and fast corners, 5% derates, propagated clocks, wires estimated from
 placement. These figures are not from extracted parasitics, since the chip
 had not been routed when they were taken.
@@ -17,10 +18,10 @@ the miss between slow-corner setup and fast-corner hold.
 .. code-block:: text
 
    paths                  corner setup_wns  setup_tns  hold_wns   hold_tns
-   lane 0 capture         slow     -0.966     -6.945     2.279      0.000
-   lane 0 capture         fast      4.359      0.000    -1.406    -10.952
-   lane 1 capture         slow     -1.253     -9.405     2.636      0.000
-   lane 1 capture         fast      4.222      0.000    -1.237     -9.679
+   lane 0 capture         slow     -0.921     -6.685     2.266      0.000
+   lane 0 capture         fast      4.409      0.000    -1.444    -11.336
+   lane 1 capture         slow     -1.256     -9.396     2.636      0.000
+   lane 1 capture         fast      4.203      0.000    -1.218     -9.535
 
 At the fast corner a delay cell takes 0.238 ns, so the 15 stages give 3.65 ns
 of data delay, while hold needs the new data to arrive 4.1 ns plus the clock
@@ -37,11 +38,11 @@ chain closes both corners.
      - Lane 0
      - Lane 1
    * - setup WNS, slow
-     - -0.966 ns
-     - -1.253 ns
+     - -0.921 ns
+     - -1.256 ns
    * - hold WNS, fast
-     - -1.406 ns
-     - -1.237 ns
+     - -1.444 ns
+     - -1.218 ns
    * - lane clock insertion, slow (limit 3.5 ns)
      - 2.25 ns
      - 1.93 ns

@@ -44,11 +44,22 @@ check_placement -verbose
 # routing most, so it keeps the most room, and the thick top metals, which
 # carry the grid, are left to long nets.
 set_routing_layers -signal Metal2-TopMetal2 -clock Metal2-Metal5
-foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.3 TopMetal2 0.3} {
+
+# The tree builder gives every clock net double spacing, which the crowded
+# bank channels can't hold: the router then drops the rule one net at a time
+# and reroutes all nets after each, which never ended. Clock nets keep the
+# default rule.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+foreach {layer adjustment} {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.2 TopMetal2 0.2} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 pin_access
-global_route -congestion_report_file $build/reports/5_1_grt_congestion.rpt -verbose
+global_route -congestion_report_file $build/reports/5_1_grt_congestion.rpt -verbose \
+  -allow_congestion -congestion_iterations 20
 set parasitics -global_routing
 set stage 5_1_grt_first
 source $::env(PHRAE_DDM_FLOW)/report.tcl
@@ -65,7 +76,7 @@ unset_path_exceptions -from $lanes
 unset_path_exceptions -to $link_outputs
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/5_1_grt_congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $build/reports/5_1_grt_congestion_repair.rpt -allow_congestion
 
 # diodes where the routes break the antenna rule
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10

@@ -46,7 +46,7 @@ marked "estimate" rest on wires estimated from placement.
 | core_clk skew, chip-wide | at most 0.8 ns | 1.52 ns, estimate | `runs/chip_route_1.rst` |
 | lane clock insertion | at most 3.5 ns | 2.25 and 1.93 ns, estimate | `runs/lane_capture_1.rst` |
 | per-lane skew, clock minus data | at most 0.4 ns at each corner | 0.225 and 0.196 ns slow, 0.094 and 0.077 ns fast, estimate | `runs/lane_capture_1.rst` |
-| lane capture slack (design review R1) | no violation | setup -0.97 and -1.25 ns slow, hold -1.41 and -1.24 ns fast, estimate | `runs/lane_capture_1.rst` |
+| lane capture slack (design review R1) | no violation | setup -0.92 and -1.26 ns slow, hold -1.44 and -1.22 ns fast, estimate | `runs/lane_capture_1.rst` |
 | chip setup and hold, both modes | no violation | not measured after routing | |
 | static IR drop, both levels added | 3% a rail | partition only so far | `scripts/ir_sum.py` |
 | scan shift through every chain | every chain returns its pattern | partition 2 of 2 (final), chip 10 of 10 (after the clock tree) | `make scan-shift-band`, `make scan-shift-chip` |
