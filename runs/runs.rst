@@ -86,3 +86,36 @@ area without macros.
      - 0 (router and sign-off)
      - not counted
      - band_route_3.rst
+   * - band_signoff_1
+     - ddm_band
+     - 68cbb8d (RTL of 1fa292e)
+     - final database, GDS, whole sign-off run
+     - +0.117 (sign-off, extracted)
+     - 0
+     - +0.087 (sign-off, fast)
+     - 0
+     - 0 (drc deck)
+     - 31,763
+     - band_signoff_1.rst
+   * - chip_route_1
+     - phrae_ddm
+     - 3d559b3
+     - global routing (detailed routing running)
+     - -1.143 (core_clk, after the tree); -2.875 (global routes)
+     - -35.4 (after the tree)
+     - +0.030 (slow, after the tree)
+     - 487
+     - not routed
+     - about 48,000 top cells
+     - chip_route_1.rst
+   * - lane_capture_1
+     - phrae_ddm
+     - 3d559b3
+     - clock tree
+     - -0.921 and -1.256 (lane capture, slow)
+     - -6.7 and -9.4
+     - -1.444 and -1.218 (lane capture, fast)
+     - not routed
+     - not routed
+     - 2 x 128 fixed cells
+     - lane_capture_1.rst
