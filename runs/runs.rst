@@ -117,5 +117,5 @@ area without macros.
      - -1.444 and -1.218 (lane capture, fast)
      - not routed
      - not routed
-     - 2 x 128 fixed cells
+     - 136 fixed cells in both lanes
      - lane_capture_1.rst
