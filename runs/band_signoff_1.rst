@@ -47,3 +47,21 @@ netlist, which was compared byte for byte.
 
 The record check asks for a row in ``runs/signoff.csv``, which a whole run
 with ``--record`` writes.
+
+Second whole run
+----------------
+
+Run: ``signoff run signoff/ddm_band.toml --record`` at commit 4044ebd, on the
+same final database. It wrote the partition's row of ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 1198 s
+   PASS  mutants      2 of 2 items passed, 1238 s
+   PASS  drc          3 of 3 items passed, 2405 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ddm_band: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+The partition is signed off by the command on this database. The project's
+own figures for it stay open: its size (``partition_size``) and its final
+utilization of 55.3% against 52% (``partition_utilization``).

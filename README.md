@@ -19,7 +19,7 @@ map banks north and south of them, the pad ring around.
 Status
 ------
 
-The partition is routed to GDS and has had a whole sign-off run. The chip
+The partition is routed to GDS and passes a whole sign-off run. The chip
 is placed, its scan chains are stitched and its clock trees are built, and
 its routing is in progress; it has had no whole sign-off run, and the design
 is not signed off. The table gives the targets of the specification against
@@ -33,7 +33,7 @@ marked "estimate" rest on wires estimated from placement.
 | coverage, lines and branches | 90% each | chip 99.7% and 99.2%, partition 100% and 99.5% | `--only coverage` on both levels, commit 6fadd2b |
 | mutants caught, chip | 26 of 30 and 14 of 20 | 26 of 30, 14 of 20 | `--only mutants`, commit 6fadd2b |
 | mutants caught, partition | 26 of 30 and 14 of 20 | 29 of 30, 16 of 20 | `runs/band_signoff_1.rst` |
-| partition sign-off, whole run | SIGNOFF PASS | 27 checks pass; gatesim failed on a chip assertion, fixed and passed 24 of 24 in a rerun | `runs/band_signoff_1.rst` |
+| partition sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks (second run, after a fix to a chip assertion) | `runs/band_signoff_1.rst`, `runs/signoff.csv` |
 | partition setup and hold, both modes, three corners, extracted | no violation | setup +0.117 ns (func, slow), +14.01 ns (shift); hold +0.087 ns (fast) | `runs/band_signoff_1.rst` |
 | partition clock tree (0.3 ns of the chip's skew) | about 2 ns, at most 0.3 ns spread | 1.953 ns mean, 0.215 ns spread, slow | `runs/band_signoff_1.rst` |
 | partition static IR drop | 1.5% | 0.088% VDD, 0.069% VSS | `runs/band_signoff_1.rst` |
