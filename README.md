@@ -130,8 +130,8 @@ four-state check after reset, the partition flow through placement (which
 stops on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply), the early sign-off run on the placed
 partition and on the synthesized chip, the floorplan and scan check, and the
-scan shift through the placed partition's chains. A run in a fresh clone took
-17 minutes before coverage, the four-state check and the scan shift joined.
+scan shift through the placed partition's chains. `.ci/run` in a fresh clone
+with an empty HOME took 15 minutes at commit 48b1847.
 
     make signoff
 
