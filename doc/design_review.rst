@@ -21,7 +21,7 @@ fix, and the test or run that covers it. Bench runs are named by their
      - Next-edge lane capture needs a data-minus-clock delay whose slow-to-fast ratio is at most about 1.75. Chains of the kit's cells have 2.2 to 2.5, and the input pad's falling arc is 0.5 to 0.9 ns slower at slow. Balanced, each corner misses by about 1 ns.
      - serious
      - The balanced capture is built as a placed group with matched data routes and compensated falling-edge flops. Three designs are tried and the best stands as a listed miss with its figure.
-     - lane report at both corners from extracted parasitics, and sign-off slack on the lane ports
+     - lane report at both corners from extracted parasitics (``make phrae_ddm-lane-report``), and sign-off slack on the lane ports; design 1 in ``runs/lane_capture_1.rst``
    * - R2
      - Counting ``map_cycles`` from the first replay read adds the SRAM, sample and wipe-off stages and any cycle spent on shadows or the lag line, so 8,000 cannot be met at 0.1 ms.
      - serious
@@ -61,7 +61,7 @@ fix, and the test or run that covers it. Bench runs are named by their
      - A flop on the inverted lane clock stitched after a rising-edge flop loses its bit during unload.
      - minor
      - Such flops are ordered in their chain.
-     - scan shift simulation through every chain
+     - scan shift simulation through every chain (``make scan-shift-chip``), which returns a pattern one cycle short when such a flop follows a rising-edge flop
    * - R10
      - Two read-modify-writes of one address are never within two cycles in normal traffic, so the forwarding cannot be reached from the pins.
      - minor
@@ -76,7 +76,7 @@ fix, and the test or run that covers it. Bench runs are named by their
      - At 5.9 ns of insertion with 0.4 ns common, 5% OCV takes 0.55 ns of the 0.8 ns skew.
      - minor
      - Insertion planned near 4.5 ns with a long common trunk, skew split 0.3 top, 0.3 partition and 0.2 OCV.
-     - flat clock script at the slow corner
+     - flat clock script at the slow corner (``make phrae_ddm-clock-report``)
    * - R13
      - The banks' supply pins are Metal4 stripes, parallel to TopMetal1, so the chip grid did not reach them.
      - minor
@@ -86,7 +86,7 @@ fix, and the test or run that covers it. Bench runs are named by their
      - Sign-off's ``utilisation_pct`` counts macros and reads 69% for the planned outline.
      - minor
      - Utilization is standard-cell area over the core less the SRAM footprints, measured by the project's floorplan check, with sign-off's figure beside it.
-     - floorplan check in CI
+     - floorplan check in CI, and on the final database (``make ddm_band-utilization``)
    * - S1
      - A foreign reset clears a FIFO side asynchronously while the other side runs, so a pointer or empty flag can change inside the running side's setup window.
      - serious
