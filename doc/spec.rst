@@ -260,6 +260,33 @@ so a lane's falling-edge capture flops run on an inverted clock and are placed
 in their chain so that no bit is lost during unload. No chain ends on the first
 stage of a synchronizer.
 
+Each of the top's two chains starts with one lane's four falling-edge flops,
+right behind its scan input. A falling-edge flop that follows a rising-edge
+flop would take that flop's new bit in the same cycle and lose the old one,
+and a lockup latch in front of it opens on the same edge, so it does not help.
+The rest of each chain is ordered by location, with a lockup latch on the
+launching flop's clock wherever the clock group changes: core clock, each lane
+clock, and the link's receive clock. The chip's chains are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scan pins
+     - Chain
+   * - ``scan_in[2b]``, ``scan_in[2b+1]`` to ``scan_out[2b]``, ``scan_out[2b+1]``
+     - the two chains of partition ``u_band<b>``, b = 0 to 3
+   * - ``scan_in[8]`` to ``scan_out[8]``
+     - lane 0's falling-edge flops, then the top's flops by location
+   * - ``scan_in[9]`` to ``scan_out[9]``
+     - lane 1's falling-edge flops, then the top's flops by location
+
+The tree of the core clock is balanced to the partitions' registers. A
+partition's clock pin carries its own tree's insertion in its timing view, so
+the tree reaches the four pins first, and every other branch of the core clock
+gets buffers in front of it until it arrives with the partitions' registers,
+at most 5.6 ns after the pad, which leaves the 5% late derate within the 5.9 ns
+limit.
+
 Clock gates are ``sg13g2_slgcp_1`` behind a wrapper, with ``scan_en`` on their
 test pin. They gate the shadow registers, the correlators between passes, the
 filter bank while it has nothing to do, and each bank pipeline while idle. The
