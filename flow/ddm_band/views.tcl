@@ -16,6 +16,18 @@ set_clock_latency -source 0 [all_clocks]
 report_checks -path_delay min_max -format end -group_path_count 3
 
 write_timing_model -library_name ddm_band_$corner $views/ddm_band_$corner.lib
+# The partition has nothing on TopMetal1 but its supply straps, which stand in
+# the abstract as pins, so the top may route upright between them.
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/ddm_band.lef
+  set lef_file [open $views/ddm_band.lef]
+  set lef [read $lef_file]
+  close $lef_file
+  set open_lef [regsub {(\n  OBS\n(?:.*\n)*?)    LAYER TopMetal1 ;\n(?:     RECT [^\n]*\n)+} $lef {\1}]
+  if {$open_lef eq $lef} {
+    utl::error FLW 70 "no TopMetal1 obstruction in the abstract"
+  }
+  set lef_file [open $views/ddm_band.lef w]
+  puts -nonewline $lef_file $open_lef
+  close $lef_file
 }
