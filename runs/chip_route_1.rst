@@ -91,9 +91,34 @@ The remaining overflow lies over ``u_band1`` and in the north channel
 beside bank 1. Slack on the global routes fell to -2.875 ns at slow on
 core_clk, and hold to -1.917 ns at fast, before the repair of the stage.
 
-Not done in this run: detailed routing had not ended when this record was
-written, and the chip has no final database, GDS or sign-off run. The next
-changes that these results call for: an abstract of the partition that leaves
-TopMetal1 open between its straps, so that top nets can cross upright; the
-core reset distributed as a buffered tree; and a balancing pass that leaves
-branches shared with a partition pin alone.
+Second global routing, TopMetal1 open over the partitions
+---------------------------------------------------------
+
+The partition carries nothing on TopMetal1 but its supply straps, 2.2 um
+wide every 75.6 um, and those stand in its abstract as pins. The abstract's
+blanket TopMetal1 obstruction was dropped (commit after 4044ebd), and the
+chip was built again from the floorplan, since its outline view changed.
+Placement, scan and the clock tree came out alike (balancing: top sinks 3.93
+to 5.62 ns, partition registers 5.17 to 5.23 ns after six passes; setup WNS
+-1.754 ns and hold -0.109 ns at slow after the tree's repair).
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal3         1326439        225291           16.98%             1 /  0 / 1024
+   TopMetal1       379918          5244            1.38%             0 /  1 /  1
+   TopMetal2       267548          9985            3.73%             1 /  0 /  2
+   Total          6401294        736316           11.50%             3 /  3 / 1045
+
+The congestion report now names 8 gcells against 408 before, 5 of them in
+the north channel at bank 1 and 3 over a partition, with an overflow of one
+track each. Setup on the global routes read -3.064 ns (TNS -404) at slow and
+hold -1.306 ns at fast, before the stage's repair.
+
+Not done in this run: the repair after global routing had not ended when the
+run was stopped, and the chip has no routed database, GDS or sign-off run.
+The next changes that these results call for: the core reset distributed as a
+buffered tree, since its recovery paths lead the setup misses; a balancing
+pass that leaves branches shared with a partition pin alone; and the cause of
+the 3 ns setup loss between the tree and the global routes, which the
+extracted parasitics will settle.
