@@ -1,4 +1,5 @@
 import argparse
+import multiprocessing
 import re
 import resource
 import sys
@@ -40,7 +41,6 @@ def um(value):
 
 # the kit's drawing grid, which fill must keep too
 grid = um(0.005)
-
 
 # fill stays inside the seal ring, which the top cell must hold already
 index = layout.find_layer(39, 0)
@@ -87,60 +87,101 @@ whole = [cell.cell_index() for cell in layout.each_cell()
          if pad_pattern.match(cell.name) or sram_pattern.match(cell.name)]
 
 
-def keep_out(number, distance, area):
-    """Area less every shape of the layer, grown by distance; in tiles."""
+def pieces(area, tile, number=None, distance=0):
+    """Area less every shape of the layer grown by distance, cut into tiles of
+    the given size from the origin and left unmerged."""
+    # the processor holds its inputs by reference only
+    inputs = [area.snapped(grid, grid)]
     processor = db.TilingProcessor()
-    processor.input("area", area)
+    processor.input("area", inputs[0])
     names = []
     for index in layout.layer_indexes():
         if layout.get_info(index).layer == number:
-            iterator = top.begin_shapes_rec(index)
-            iterator.unselect_cells(whole)
-            processor.input(f"layer{index}", iterator)
+            inputs.append(top.begin_shapes_rec(index))
+            inputs[-1].unselect_cells(whole)
+            processor.input(f"layer{index}", inputs[-1])
             names.append(f"layer{index}")
     result = db.Region()
     processor.output("result", result)
-    processor.tile_size(400, 400)
+    processor.tile_origin(0, 0)
+    processor.tile_size(*tile)
     processor.tile_border(distance + 1, distance + 1)
-    processor.threads = 4
+    processor.threads = 1
     processor.dbu = dbu
     processor.var("distance", um(distance))
     drawn = " + ".join(names) if names else "Region.new"
-    processor.queue(f"_output(result, (area & _tile) - ({drawn}).sized(distance), true)")
-    processor.execute(f"keep out of layer {number}")
-    return result.merged()
+    if distance > 0:
+        drawn = f"({drawn}).sized(distance)"
+    processor.queue(f"_output(result, (area & _tile) - {drawn}, true)")
+    processor.execute("fill area")
+    result.merged_semantics = False
+    return result
 
 
-def fill(name, target, boxes, gap, area):
-    """Fill area with boxes at a pitch of box plus gap, the largest first; area
-    is where the boxes themselves may lie. Each piece of area takes its own
-    origin, and the leftovers are filled again in further rounds."""
+def split(region, footprint):
+    """The polygons of region whose bounding box holds the footprint, and the rest."""
+    fitting = db.Region()
+    rest = db.Region()
+    for polygon in region.each():
+        box = polygon.bbox()
+        fits = box.width() >= footprint.width() and box.height() >= footprint.height()
+        (fitting if fits else rest).insert(polygon)
+    fitting.merged_semantics = False
+    rest.merged_semantics = False
+    return fitting, rest
+
+
+def fill(name, target, margin, boxes, area, aligned=True):
+    """Fill the pieces of area with boxes given as width, height, gap and rounds,
+    the largest first. Every box keeps margin from the edge of its piece and
+    from the boxes placed before, and its gap from those of its round. The first
+    round may keep the tiles' grid; later ones take an origin in each piece and
+    retry only the pieces that took fill. Pieces stay unmerged: fill on the
+    whole area's polygons took hours."""
     scratch = layout.create_cell(f"fill_{name}")
-    remaining = area.sized(um(gap / 2))
-    for width, height in boxes:
+    remaining = area
+    for number, (width, height, gap, rounds) in enumerate(boxes):
         pattern = layout.create_cell(f"fill_{name}_{width}x{height}")
         for layer, datatype, box in target(width, height):
             pattern.shapes(layout.layer(layer, datatype)).insert(box)
-        pitch = db.Box(-um(gap / 2), -um(gap / 2), um(width + gap / 2), um(height + gap / 2))
-        for attempt in range(3):
-            before = scratch.child_instances()
-            remaining = remaining.snapped(grid, grid)
+        footprint = db.Box(-um(margin), -um(margin), um(width + margin), um(height + margin))
+        origin = db.Point(0, 0) if aligned and number == 0 else None
+        candidates, remaining = split(remaining, footprint)
+        for attempt in range(rounds):
             parts = db.Region()
             untouched = db.Region()
-            scratch.fill_region(remaining, pattern.cell_index(), pitch,
-                                db.Vector(pitch.width(), 0), db.Vector(0, pitch.height()),
-                                None, parts, db.Vector(0, 0), untouched)
-            remaining = parts + untouched
-            if scratch.child_instances() == before:
+            scratch.fill_region(candidates, pattern.cell_index(), footprint,
+                                db.Vector(um(width + gap), 0), db.Vector(0, um(height + gap)),
+                                origin, parts, db.Vector(0, 0), untouched)
+            if origin is None:
+                remaining += untouched
+            else:
+                parts += untouched
+            candidates, rest = split(parts, footprint)
+            remaining += rest
+            origin = None
+            if candidates.is_empty():
                 break
+        remaining += candidates
+        remaining.merged_semantics = False
+        log(f"{name}: {width} x {height} um after {attempt + 1} rounds")
     scratch.flatten(-1, True)
-    count = 0
+    placed = {}
     for index in layout.layer_indexes():
-        shapes = scratch.shapes(index)
-        count += shapes.size()
-        top.shapes(index).insert(shapes)
+        if scratch.shapes(index).size():
+            info = layout.get_info(index)
+            placed[(info.layer, info.datatype)] = [(shape.box.left, shape.box.bottom, shape.box.right, shape.box.top)
+                                                   for shape in scratch.shapes(index).each()]
     layout.delete_cell(scratch.cell_index())
-    log(f"{name}: {count} shapes")
+    log(f"{name}: {sum(len(boxes) for boxes in placed.values())} shapes")
+    return placed
+
+
+def place(placed):
+    for (layer, datatype), boxes in placed.items():
+        shapes = top.shapes(layout.layer(layer, datatype))
+        for box in boxes:
+            shapes.insert(db.Box(*box))
 
 
 # Activ and GatPoly fill: disjoint, outside every cell with room for the cells'
@@ -160,7 +201,7 @@ def device_tile(width, height):
     ]
 
 
-fill("activ", device_tile, [(4.2, 4.2)], 0.8, device_area)
+place(fill("activ", device_tile, 0.4, [(4.2, 4.2, 0.8, 3)], pieces(device_area, (1000, 1000)), aligned=False))
 
 
 def drawn(number):
@@ -173,32 +214,51 @@ def drawn(number):
     return shapes
 
 
-# Metal1 to Metal5: squares 0.6 um from any drawn metal, pin or blockage, and
-# 1.2 um from each other. Between two rails of a filler row 2.34 um are left
-# at 0.5 um, which the upright Metal1 shapes use. The SRAMs are full up to Metal4.
-rare = drawn(26).sized(um(1.0)) + drawn(160)
-metals = [
-    (8, "metal1", 0.5, [(3.5, 3.5), (1.6, 2.2), (1.2, 1.2)]),
-    (10, "metal2", 0.6, [(3.5, 3.5), (1.2, 1.2)]),
-    (30, "metal3", 0.6, [(3.5, 3.5), (1.2, 1.2)]),
-    (50, "metal4", 0.6, [(3.5, 3.5), (1.2, 1.2)]),
-    (67, "metal5", 0.6, [(3.5, 3.5), (1.2, 1.2)]),
+# Metal1 to Metal5: squares in the open, then bars along the routing direction
+# and small squares between the wires, all 0.45 um from any drawn metal, pin or
+# blockage and 0.5 um from each other. Between two rails of a filler row that
+# leaves 2.44 um for the upright Metal1 bars. Drawn metal is grown by 0.2 um
+# first: that merges neighbouring wires and cell shapes, without which the fill
+# area has a hole for each of them and fills for hours. The squares are denser
+# on Metal2, which the pads hardly use, and sparser on Metal5, which the pads
+# and the map banks' straps fill well. The SRAMs are full up to Metal4.
+# TopMetal1 and TopMetal2 take the kit's 5 x 10 um shapes, 3.05 um from drawn
+# metal and from each other.
+metal_rare = drawn(26).sized(um(0.75)) + drawn(160).sized(um(0.2))
+top_rare = drawn(26).sized(um(3.4)) + drawn(160).sized(um(1.55))
+jobs = [
+    ("metal1", 8, [(3.0, 3.0, 1.2, 2), (1.6, 2.2, 1.2, 3), (1.0, 1.0, 0.9, 2)]),
+    ("metal2", 10, [(3.5, 3.5, 0.9, 2), (1.0, 4.0, 0.9, 3), (1.0, 1.0, 0.9, 2)]),
+    ("metal3", 30, [(3.0, 3.0, 1.2, 2), (4.0, 1.0, 0.9, 3), (1.0, 1.0, 0.9, 2)]),
+    ("metal4", 50, [(3.0, 3.0, 1.2, 2), (1.0, 4.0, 0.9, 3), (1.0, 1.0, 0.9, 2)]),
+    ("metal5", 67, [(3.0, 3.0, 1.5, 2), (4.0, 1.0, 0.9, 3), (1.0, 1.0, 0.9, 2)]),
+    ("topmetal1", 126, [(5.0, 10.0, 3.05, 2), (5.0, 5.0, 3.05, 2)]),
+    ("topmetal2", 134, [(5.0, 10.0, 3.05, 2), (5.0, 5.0, 3.05, 2)]),
 ]
-for number, name, distance, boxes in metals:
-    area = inside_seal.sized(-um(2.0)) - pad_boxes.sized(um(distance)) - rare
-    if number != 67:
-        area -= sram_boxes.sized(um(distance))
-    area = keep_out(number, distance, area)
-    fill(name, lambda width, height, number=number: [(number, 22, db.Box(0, 0, um(width), um(height)))],
-         boxes, 1.2, area)
 
-# TopMetal1 and TopMetal2: the kit's 5 x 10 um shapes, 3 um apart and from drawn metal
-rare = drawn(26).sized(um(4.9)) + drawn(160)
-for number, name in ((126, "topmetal1"), (134, "topmetal2")):
-    area = inside_seal.sized(-um(4.0)) - pad_boxes.sized(um(3.05)) - rare
-    area = keep_out(number, 3.05, area)
-    fill(name, lambda width, height, number=number: [(number, 22, db.Box(0, 0, um(width), um(height)))],
-         [(5.0, 10.0), (5.0, 5.0)], 3.05, area)
+
+def fill_layer(job):
+    name, number, boxes = job
+    if number in (126, 134):
+        distance, margin = 1.55, 1.525
+        area = inside_seal.sized(-um(2.5)) - pad_boxes.sized(um(distance)) - top_rare
+    else:
+        distance, margin = 0.2, 0.25
+        area = inside_seal.sized(-um(1.5)) - pad_boxes.sized(um(distance)) - metal_rare
+        if number != 67:
+            area -= sram_boxes.sized(um(distance))
+    width, height, gap, rounds = boxes[0]
+    tile = ((width + gap) * round(100 / (width + gap)), (height + gap) * round(100 / (height + gap)))
+    area = pieces(area, tile, number, distance)
+    return fill(name, lambda width, height: [(number, 22, db.Box(0, 0, um(width), um(height)))],
+                margin, boxes, area)
+
+
+# one process a layer, each from a copy of the layout
+with multiprocessing.get_context("fork").Pool(4) as pool:
+    for placed in pool.imap_unordered(fill_layer, jobs):
+        place(placed)
+log("metal fill placed")
 
 if layout.top_cells() != [top]:
     fail(f"cells other than {args.top} at the top: {[cell.name for cell in layout.top_cells()]}")
