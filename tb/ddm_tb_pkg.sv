@@ -2328,7 +2328,7 @@ package ddm_tb_pkg;
       reg_expect(ADDR_ID, CHIP_ID);
     endtask
 
-    // two requests while the core is in reset, both counted once it is released
+    // three requests while the core is in reset, all counted once it is released
     task core_reset_drops();
       logic [31:0] none[$];
 
@@ -2336,12 +2336,13 @@ package ddm_tb_pkg;
       host_idle(2);
       send_unanswered(OP_READ, ADDR_ID, 16'd1, none, 16'h0000);
       send_unanswered(OP_READ, ADDR_CTRL, 16'd1, none, 16'h0000);
+      send_unanswered(OP_READ, ADDR_STATUS, 16'd1, none, 16'h0000);
       host_idle(4);
       @(posedge vif.core_clk);
       #(1.0);
       vif.core_rst_n = 1'b1;
       expect_silence(64);
-      expect_link_errors(0, 0, 2);
+      expect_link_errors(0, 0, 3);
     endtask
 
     // lane_en cleared while a lane is held in reset, and set again after its release

@@ -7,15 +7,17 @@ module link_event_sync (
   output logic target_event
 );
 
-  logic request;
-  logic pending;
-  logic acknowledge;
-  logic acknowledge_seen;
-  logic request_seen;
+  logic       request;
+  logic [7:0] unsent;
+  logic       acknowledge;
+  logic       acknowledge_seen;
+  logic       request_seen;
+  logic       idle;
 
-  // four-phase handshake, so that an event raised while the target is in
-  // reset is still delivered after its release and a source reset never
-  // looks like an event
+  // Four-phase handshake, one for each event, so that an event raised while
+  // the target is in reset is still delivered after its release and a source
+  // reset never looks like an event. Events that arrive during a handshake
+  // wait in a saturating count.
   sync_bit u_acknowledge_sync (
     .clk  (source_clk),
     .rst_n(source_rst_n),
@@ -23,19 +25,23 @@ module link_event_sync (
     .q    (acknowledge_seen)
   );
 
+  assign idle = !request && !acknowledge_seen;
+
   always_ff @(posedge source_clk or negedge source_rst_n) begin
     if (!source_rst_n) begin
       request <= 1'b0;
-      pending <= 1'b0;
-    end else if (!request && !acknowledge_seen && (source_event || pending)) begin
+      unsent <= '0;
+    end else if (idle && (source_event || unsent != '0)) begin
       request <= 1'b1;
-      pending <= 1'b0;
+      if (!source_event) begin
+        unsent <= unsent - 1'b1;
+      end
     end else begin
       if (request && acknowledge_seen) begin
         request <= 1'b0;
       end
-      if (source_event) begin
-        pending <= 1'b1;
+      if (source_event && unsent != '1) begin
+        unsent <= unsent + 1'b1;
       end
     end
   end

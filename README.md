@@ -59,8 +59,7 @@ project's checks that need the routed chip (flat timing, the lane report from
 extracted parasitics, the scan shift on the routed chip and the IR drop of
 both levels).
 
-RTL is not frozen yet: a probe run found that three requests dropped during
-one core reset are counted as two (below), and the fix changes the link.
+RTL is not frozen yet.
 
 Known gaps in verification
 --------------------------
@@ -68,10 +67,6 @@ Known gaps in verification
 These survive the mutant check, are not covered, or are misses that a probe
 found, and are listed so that a later test can close them:
 
-- Three or more requests dropped during one core reset are counted as two in
-  `LINK_ERRORS`, since the crossing of the drop event keeps one event in
-  flight and one pending (`rtl/link/link_event_sync.sv`). The committed run
-  drops two, which counts right.
 - The result skid buffers at the partition edges and the partitions' drain
   stall are never exercised from the pins, since each band reaches a bank only
   with every eighth result and a bank grants within five cycles. Sign-off's
