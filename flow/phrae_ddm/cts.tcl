@@ -89,7 +89,7 @@ proc balance_branch {net target step} {
     set branch [lindex $::branch($iterm) 0]
     if {$branch < 0} continue
     set inst [$iterm getInst]
-    set count [expr {int(($target - $branch) / $step)}]
+    set count [expr {min(int(($target - $branch) / $step), $::balance_limit)}]
     if {$count >= 1} {
       foreach candidate [get_pins -of_objects [get_nets [$net getName]]] {
         if {[sta::sta_to_db_inst [$candidate instance]] eq $inst
@@ -112,12 +112,17 @@ proc balance_branch {net target step} {
   }
 }
 
-# The target is the partitions' latest registers, held below the insertion
-# limit with room for the late derate. Sinks beyond it stay as they are.
+# The target is the partitions' latest registers after the stock tree, held
+# below the insertion limit with room for the late derate. Sinks beyond it
+# stay as they are. A branch gets at most six buffers a pass, because a chain
+# in front of a map bank's clock pin is slower than its count of steps, and
+# the target stays fixed, because buffers in front of one partition slow the
+# others a little and a moving target never settled.
 set ::balance_cell sg13g2_buf_4
+set ::balance_limit 6
 set step 0.12e-9
 set ceiling [expr {$::env(PHRAE_DDM_CLOCK_CEILING) * 1e-9}]
-for {set pass 1} {$pass <= 6} {incr pass} {
+for {set pass 1} {$pass <= 10} {incr pass} {
   set ::balance_arrivals [sink_arrivals $partition_pins $band_latency]
   set top {}
   set partitions {}
@@ -125,7 +130,9 @@ for {set pass 1} {$pass <= 6} {incr pass} {
     if {[[$inst getMaster] getName] eq "ddm_band"} { lappend partitions $arrival } else { lappend top $arrival }
   }
   set top [lsort -real $top]
-  set target [expr {min([tcl::mathfunc::max {*}$partitions], $ceiling)}]
+  if {$pass == 1} {
+    set target [expr {min([tcl::mathfunc::max {*}$partitions], $ceiling)}]
+  }
   utl::report [format "core clock pass %d: top %d sinks %.3f to %.3f ns, partition registers %.3f to %.3f ns, target %.3f ns" \
     $pass [llength $top] [expr {[lindex $top 0] * 1e9}] [expr {[lindex $top end] * 1e9}] \
     [expr {[tcl::mathfunc::min {*}$partitions] * 1e9}] [expr {[tcl::mathfunc::max {*}$partitions] * 1e9}] [expr {$target * 1e9}]]

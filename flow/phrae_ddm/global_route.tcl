@@ -75,7 +75,8 @@ repair_timing -hold -hold_margin 0.1
 unset_path_exceptions -from $lanes
 unset_path_exceptions -to $link_outputs
 global_route -start_incremental
-detailed_placement
+# repair buffers on long wires may land over a partition or a bank, far from a row
+detailed_placement -max_displacement {1500 1500}
 global_route -end_incremental -congestion_report_file $build/reports/5_1_grt_congestion_repair.rpt -allow_congestion
 
 # diodes where the routes break the antenna rule
