@@ -285,7 +285,10 @@ partition's clock pin carries its own tree's insertion in its timing view, so
 the tree reaches the four pins first, and every other branch of the core clock
 gets buffers in front of it until it arrives with the partitions' registers,
 at most 5.6 ns after the pad, which leaves the 5% late derate within the 5.9 ns
-limit.
+limit. The target is taken once, from the stock tree, and a branch gets at most
+six buffers a pass, because a chain in front of a map bank's clock pin is
+slower than its count of steps suggests. Branches that the stock tree made
+late stay as they are.
 
 Clock gates are ``sg13g2_slgcp_1`` behind a wrapper, with ``scan_en`` on their
 test pin. They gate the shadow registers, the correlators between passes, the
