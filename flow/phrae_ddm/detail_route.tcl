@@ -23,7 +23,7 @@ detailed_route {*}$route_args
 set rounds 0
 while {[check_antennas -report_file $build/reports/5_2_route_antennas.rpt] && $rounds < 3} {
   remove_fillers
-  repair_antennas sg13g2_antennanp -ratio_margin 10
+  repair_antennas sg13g2_antennanp -ratio_margin 10 -allow_congestion
   filler_placement $fill_cells
   global_connect
   detailed_route {*}$route_args

@@ -79,8 +79,9 @@ global_route -start_incremental
 detailed_placement -max_displacement {1500 1500}
 global_route -end_incremental -congestion_report_file $build/reports/5_1_grt_congestion_repair.rpt -allow_congestion
 
-# diodes where the routes break the antenna rule
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+# Diodes where the routes break the antenna rule. Without -allow_congestion
+# the reroute after the diodes chases the last overflow for over an hour.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10 -allow_congestion
 check_placement -verbose
 global_connect
 check_antennas -report_file $build/reports/5_1_grt_antennas.rpt
