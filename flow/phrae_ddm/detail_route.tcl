@@ -18,17 +18,10 @@ set_routing_layers -signal Metal2-TopMetal2 -clock Metal2-Metal5
 set route_args [list -droute_end_iter 64 -output_drc $build/reports/5_2_route_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 
-# antennas that only the detailed routes show: diodes need room, so the fill
-# makes way and comes back
-set rounds 0
-while {[check_antennas -report_file $build/reports/5_2_route_antennas.rpt] && $rounds < 3} {
-  remove_fillers
-  repair_antennas sg13g2_antennanp -ratio_margin 10 -allow_congestion
-  filler_placement $fill_cells
-  global_connect
-  detailed_route {*}$route_args
-  incr rounds
-}
+# Antennas that only the detailed routes show are reported, not repaired: a
+# diode round here may stop on cells that its legalizer can't place, which
+# would lose the routing.
+check_antennas -report_file $build/reports/5_2_route_antennas.rpt
 if {![design_is_routed]} {
   utl::error FLW 40 "the design has unrouted nets"
 }

@@ -79,9 +79,13 @@ global_route -start_incremental
 detailed_placement -max_displacement {1500 1500}
 global_route -end_incremental -congestion_report_file $build/reports/5_1_grt_congestion_repair.rpt -allow_congestion
 
-# Diodes where the routes break the antenna rule. Without -allow_congestion
-# the reroute after the diodes chases the last overflow for over an hour.
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10 -allow_congestion
+write_db $build/5_1_grt_repaired.odb
+
+# Diodes where the routes break the antenna rule, one round. Without
+# -allow_congestion the reroute after the diodes chased the last overflow for
+# over an hour, and a second round stopped on diodes that its own legalizer
+# could not place (DPL-0036 on 33 cells).
+repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -allow_congestion
 check_placement -verbose
 global_connect
 check_antennas -report_file $build/reports/5_1_grt_antennas.rpt
