@@ -108,6 +108,17 @@ area without macros.
      - not routed
      - about 48,000 top cells
      - chip_route_1.rst
+   * - chip_route_2
+     - phrae_ddm
+     - 17fa11b (RTL), 3935e3d (flow)
+     - global routing (detailed routing stopped)
+     - -1.066 (after the tree); -0.271 (global routes, after repair); -18.571 (after the antenna round's legalization)
+     - -57.2 (after the tree)
+     - -1.077 (fast, end of global routing)
+     - 663
+     - not routed
+     - 49,118 top cells, then 632 diodes
+     - chip_route_2.rst
    * - lane_capture_1
      - phrae_ddm
      - 3d559b3

@@ -21,17 +21,19 @@ Status
 
 The partition is routed to GDS and passes a whole sign-off run. The chip
 is placed, its scan chains are stitched, its clock trees are built and it is
-routed globally with 8 congested gcells left; it has no detailed routes, GDS
-or sign-off run yet, and the design is not signed off. The table gives the targets of the specification against
+routed globally with 48 congested gcells left, but the legalization at the
+end of global routing broke its placement (`runs/chip_route_2.rst`). It has
+no detailed routes, GDS or sign-off run yet, and the design is not signed
+off. The table gives the targets of the specification against
 what has been measured, with the run that measured each figure. Figures
 marked "estimate" rest on wires estimated from placement.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | map cycles, 0.1 ms, four bands | at most 8,000 | 8,000 (drain 102 beside it) | sign-off bench, `runs/band_signoff_1.rst` |
-| chip bench on RTL, 12 runs | all pass | all pass, 26 to 38 s of simulation | `signoff run signoff/phrae_ddm.toml --only bench`, commit 6fadd2b |
-| coverage, lines and branches | 90% each | chip 99.7% and 99.2%, partition 100% and 99.5% | `--only coverage` on both levels, commit 6fadd2b |
-| mutants caught, chip | 26 of 30 and 14 of 20 | 26 of 30, 14 of 20 | `--only mutants`, commit 6fadd2b |
+| chip bench on RTL | all pass | 18 of 18 items pass | `signoff run signoff/phrae_ddm.toml --only bench`, commit 17fa11b |
+| coverage, lines and branches | 90% each | chip 99.7% and 99.2%, partition 100% and 99.5% | `--only coverage` on both levels, commit 17fa11b (chip) |
+| mutants caught, chip | 26 of 30 and 14 of 20 | 26 of 30, 14 of 20 | `--only mutants`, commit 17fa11b |
 | mutants caught, partition | 26 of 30 and 14 of 20 | 29 of 30, 16 of 20 | `runs/band_signoff_1.rst` |
 | partition sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks (second run, after a fix to a chip assertion) | `runs/band_signoff_1.rst`, `runs/signoff.csv` |
 | partition setup and hold, both modes, three corners, extracted | no violation | setup +0.117 ns (func, slow), +14.01 ns (shift); hold +0.087 ns (fast) | `runs/band_signoff_1.rst` |
@@ -42,15 +44,15 @@ marked "estimate" rest on wires estimated from placement.
 | partition instances | 17,000 planned, 34,000 ceiling | 28,883 placed, 31,763 final at LAGS = 24 | `runs/band_sizing.rst` |
 | top instances | 15,000 planned, 30,000 ceiling | 38,104 placed | `runs/chip_place_1.rst` |
 | partition channels | at most 40 um, plain | 40 um; 11 flops and 5 tie cells of bank 1 left in two channels | `scripts/check_floorplan.py` on the chip's `4_cts` |
-| core_clk insertion, pad to any sink | at most 5.9 ns | 3.93 to 5.62 ns, estimate without derates | `runs/chip_route_1.rst` |
-| core_clk skew, chip-wide | at most 0.8 ns | 1.69 ns, estimate | `runs/chip_route_1.rst` |
+| core_clk insertion, pad to any sink | at most 5.9 ns | 4.66 to 5.46 ns, estimate without derates | `runs/chip_route_2.rst` |
+| core_clk skew, chip-wide | at most 0.8 ns | 0.80 ns, estimate without OCV | `runs/chip_route_2.rst` |
 | lane clock insertion | at most 3.5 ns | 2.25 and 1.93 ns, estimate | `runs/lane_capture_1.rst` |
 | per-lane skew, clock minus data | at most 0.4 ns at each corner | 0.225 and 0.196 ns slow, 0.094 and 0.077 ns fast, estimate | `runs/lane_capture_1.rst` |
 | lane capture slack (design review R1) | no violation | setup -0.92 and -1.26 ns slow, hold -1.44 and -1.22 ns fast, estimate | `runs/lane_capture_1.rst` |
 | chip setup and hold, both modes | no violation | not measured after routing | |
 | static IR drop, both levels added | 3% a rail | partition only so far | `scripts/ir_sum.py` |
 | scan shift through every chain | every chain returns its pattern | partition 2 of 2 (final), chip 10 of 10 (after the clock tree) | `make scan-shift-band`, `make scan-shift-chip` |
-| four-state control outputs after reset | never unknown | 68 checks pass | `make fourstate` |
+| four-state control outputs after reset | never unknown | 68 checks pass | `make fourstate`, commit 17fa11b |
 
 Every miss stands in `signoff/pending` with its figure: the lane capture
 (design 1 of three), the size of both levels, the partition's utilization,
@@ -59,7 +61,18 @@ project's checks that need the routed chip (flat timing, the lane report from
 extracted parasitics, the scan shift on the routed chip and the IR drop of
 both levels).
 
-RTL is not frozen yet.
+RTL freeze
+----------
+
+The RTL is frozen at commit 17fa11b. Its last change made the link count
+every request dropped during a core reset: the drop event crossed into the
+core clock by a handshake that held one event in flight and one pending, so
+three drops in one reset were counted as two, and the chip bench now drops
+three. On the frozen RTL the chip bench passes all 18 items, coverage is 99.7%
+of lines and 99.2% of branches, the mutant check catches 26 of 30 and 14 of
+20, and the four-state check passes. The partition's RTL has not changed
+since its whole sign-off run at 4044ebd. Later changes to the logic come as
+ECOs, with the frozen design's RTL and scripts left as they are.
 
 Known gaps in verification
 --------------------------
