@@ -100,6 +100,48 @@ grew to 0.25 pF on single gates. The bank channels had no room left. In
 windows of 100 by 50 um, the fullest parts of the south bank channel hold 70%
 of cells after placement and 96% to 104% after the clock tree stage.
 
-Not done in this run: detailed routing, the final database, GDS and the
-sign-off run. The next run places the chip at a density of 0.45 in place of
-0.60, so that the bank channels keep room for the tree's buffers.
+Placement at a density of 0.45
+------------------------------
+
+The chip was then placed again at a global density of 0.45 in place of 0.60
+and taken to the clock tree (``make phrae_ddm-cts``, 8 threads). The bank
+pipelines now spread beside the map banks as well as into the channels
+(``doc/images/phrae_ddm_placed.png``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the clock tree stage
+     - Density 0.60
+     - Density 0.45
+   * - fullest 100 x 50 um window, after placement
+     - 73%
+     - 57%
+   * - fullest 100 x 50 um window, after the tree
+     - 104%
+     - 85%
+   * - core clock sinks after the stock tree
+     - 2.38 to 5.50 ns
+     - 2.19 to 6.46 ns
+   * - top sinks after balancing
+     - 4.66 to 5.46 ns
+     - 5.48 to 6.34 ns
+   * - partition registers after balancing
+     - 4.71 to 4.77 ns
+     - 5.48 to 5.90 ns
+   * - setup WNS at slow, after repair
+     - -1.066 ns
+     - -0.455 ns
+   * - hold buffers
+     - 4,164
+     - 3,149
+
+The spread placement has room for the tree and its repairs, and setup after
+the tree improved by 0.6 ns. The stock tree is slower across the wider
+spread, though: its latest partition reaches 6.0 ns, so the balancing target
+stops at the 5.6 ns ceiling and the latest sinks, at 6.34 ns, break the
+5.9 ns insertion limit. The tree's insertion is the next item: the trunk from
+the south pad and the clock gates in series each add a subtree's delay.
+
+Not done in this run: global and detailed routing of the second placement,
+the final database, GDS and the sign-off run.

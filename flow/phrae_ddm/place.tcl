@@ -9,7 +9,9 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   if {[$bterm getSigType] eq "SIGNAL"} { [$bterm getNet] setDoNotTouch 1 }
 }
 
-global_placement -density 0.60 -timing_driven -routability_driven
+# The clock tree's balancing and hold buffers add about a third to the cells
+# of the bank channels, so placement leaves them room there.
+global_placement -density 0.45 -timing_driven -routability_driven
 
 # Synthesis leaves one tie cell each for all constant inputs, the map banks'
 # strapped pins and every reset pin of a flop without a reset among them. The

@@ -13,8 +13,9 @@ link.
 
 ![Chip after placement](doc/images/phrae_ddm_placed.png)
 
-The chip after placement (`runs/chip_route_1.rst`): four partitions in a row,
-map banks north and south of them, the pad ring around.
+The chip after placement at a density of 0.45 (`runs/chip_route_2.rst`):
+four partitions in a row, map banks north and south of them, the pad ring
+around.
 
 Status
 ------
@@ -22,7 +23,8 @@ Status
 The partition is routed to GDS and passes a whole sign-off run. The chip
 is placed, its scan chains are stitched, its clock trees are built and it is
 routed globally with 48 congested gcells left, but the legalization at the
-end of global routing broke its placement (`runs/chip_route_2.rst`). It has
+end of global routing broke its placement (`runs/chip_route_2.rst`). The chip
+has since been placed at a lower density and taken to its clock tree. It has
 no detailed routes, GDS or sign-off run yet, and the design is not signed
 off. The table gives the targets of the specification against
 what has been measured, with the run that measured each figure. Figures
@@ -44,8 +46,8 @@ marked "estimate" rest on wires estimated from placement.
 | partition instances | 17,000 planned, 34,000 ceiling | 28,883 placed, 31,763 final at LAGS = 24 | `runs/band_sizing.rst` |
 | top instances | 15,000 planned, 30,000 ceiling | 38,104 placed | `runs/chip_place_1.rst` |
 | partition channels | at most 40 um, plain | 40 um; 11 flops and 5 tie cells of bank 1 left in two channels | `scripts/check_floorplan.py` on the chip's `4_cts` |
-| core_clk insertion, pad to any sink | at most 5.9 ns | 4.66 to 5.46 ns, estimate without derates | `runs/chip_route_2.rst` |
-| core_clk skew, chip-wide | at most 0.8 ns | 0.80 ns, estimate without OCV | `runs/chip_route_2.rst` |
+| core_clk insertion, pad to any sink | at most 5.9 ns | 5.48 to 6.34 ns, estimate without derates | `runs/chip_route_2.rst` |
+| core_clk skew, chip-wide | at most 0.8 ns | 0.86 ns, estimate without OCV | `runs/chip_route_2.rst` |
 | lane clock insertion | at most 3.5 ns | 2.25 and 1.93 ns, estimate | `runs/lane_capture_1.rst` |
 | per-lane skew, clock minus data | at most 0.4 ns at each corner | 0.225 and 0.196 ns slow, 0.094 and 0.077 ns fast, estimate | `runs/lane_capture_1.rst` |
 | lane capture slack (design review R1) | no violation | setup -0.92 and -1.26 ns slow, hold -1.44 and -1.22 ns fast, estimate | `runs/lane_capture_1.rst` |
