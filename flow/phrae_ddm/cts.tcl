@@ -168,24 +168,36 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The tree builder copies a clock gate whose sinks lie further apart than its
+# longest wire, and hangs part of the sinks on the copy; with -clk_nets the
+# copy's output net is not in the list, so its sinks get no tree and the
+# balancing below rose to its ceiling. It leaves fixed drivers alone, so the
+# driver of every listed net (trunk buffers, clock gates and test clock muxes)
+# is held FIRM for the build and released after it; the tree below each of
+# them is built from -clk_nets as before.
+set held_gates {}
+foreach name $tree_nets {
+  set driver [[$block findNet $name] getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend held_gates $inst
+  }
+}
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size 8 -sink_clustering_max_diameter 60 -distance_between_buffers 800 \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -clk_nets [join $tree_nets]
+foreach inst $held_gates {
+  $inst setPlacementStatus PLACED
+}
+utl::report "core clock tree: [llength $held_gates] drivers of listed nets held in place"
 
-# The tree builder clones a map bank's clock gate to split its fanout, and
-# with -clk_nets it leaves the copy's clock pin open, which stopped the clock
-# of the flops behind it. The copy takes its original's clock net, and any
-# clock pin still open stops the stage.
+# Any copied gate now stops the stage, as does any open clock pin.
 foreach inst [$block getInsts] {
-  if {![regexp {^clone_[0-9]+_(.+)$} [$inst getName] -> original]} continue
-  set clock_pin [$inst findITerm CLK]
-  if {$clock_pin eq "NULL" || [$clock_pin getNet] ne "NULL"} continue
-  set source [$block findInst $original]
-  if {$source eq "NULL"} {
-    utl::error FLW 71 "[$inst getName] has no original to take its clock from"
+  if {[string match clone_* [$inst getName]]} {
+    utl::error FLW 71 "the tree builder copied [$inst getName]"
   }
-  $clock_pin connect [[$source findITerm CLK] getNet]
-  utl::report "clock pin of [$inst getName] joined to [[[$source findITerm CLK] getNet] getName]"
 }
 foreach inst [$block getInsts] {
   set clock_pin [$inst findITerm CLK]
@@ -216,6 +228,47 @@ foreach net [$block getNets] {
   }
 }
 utl::report "core clock tree: $moved buffers moved to their flops"
+
+# Liberty's fanout limit of 8, which the SDC repeats, binds the tree too. The
+# tree builder's first buffer of a region with a wide tree drove 32 branches
+# (twelve such roots in the second routed pass). Loads above eight are split
+# into groups of at most eight by halving along the longer side, each group
+# behind a buf_8 at its centroid; the balancing below evens out the extra level.
+proc split_groups {loads} {
+  if {[llength $loads] <= 8} { return [list $loads] }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]]] [split_groups [lrange $sorted $half end]]]
+}
+set split_nets 0
+set split_buffers 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set driver_inst [$driver getInst]
+  if {![regexp {^(clkbuf_|clock_trunk_)} [$driver_inst getName]] && !([[$driver_inst getMaster] getName] eq "sg13g2_slgcp_1" || [string match *_clock_mux.u_cell [$driver_inst getName]])} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]] }
+  }
+  if {[llength $loads] <= 8} continue
+  set pins {}
+  foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+    dict set pins [sta::sta_to_db_pin $pin] $pin
+  }
+  foreach group [split_groups $loads] {
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group] / 1000.0}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group] / 1000.0}]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap load $group {dict get $pins [lindex $load 0]}] \
+      -location [list $x $y] -buffer_name clock_split -net_name clock_split
+    incr split_buffers
+  }
+  incr split_nets
+}
+utl::report "core clock tree: $split_nets nets over fanout 8 split with $split_buffers buffers"
 
 # tree buffers that land on a macro may need a long way to the nearest row
 detailed_placement -max_displacement {1500 1500}

@@ -102,7 +102,10 @@ set lanes [get_ports {adc_data0[*] adc_data1[*]}]
 set link_outputs [get_ports {host_tx_data[*]}]
 set_false_path -from $lanes
 set_false_path -to $link_outputs
-repair_design -slew_margin 20 -cap_margin 20
+# The margins are wider than at placement: on the second routed pass the
+# extracted routes put 29 pins up to 21% over the 300 fF limit that these
+# parasitics had met with 20% to spare.
+repair_design -slew_margin 30 -cap_margin 40
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin 0.1
 unset_path_exceptions -from $lanes
@@ -114,11 +117,13 @@ global_route -end_incremental -congestion_report_file $build/reports/5_1_grt_con
 
 write_db $build/5_1_grt_repaired.odb
 
-# Diodes where the routes break the antenna rule, one round. Without
+# Diodes where the routes break the antenna rule, one round, aiming 30% below
+# the limit: with 10% the detailed routes of the second pass left 100 nets
+# above it. Without
 # -allow_congestion the reroute after the diodes chased the last overflow for
 # over an hour, and a second round stopped on diodes that its own legalizer
 # could not place (DPL-0036 on 33 cells).
-repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -allow_congestion
+repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30 -allow_congestion
 check_placement -verbose
 global_connect
 check_antennas -report_file $build/reports/5_1_grt_antennas.rpt
