@@ -295,6 +295,11 @@ and routed on another is not balanced: the first routed chip, estimated with
 the kit's default clock wire and routed on Metal2 to Metal5, spread its sinks
 by 2.8 ns. A builder buffer whose flops lie together but far from it, which
 happens where its branch point falls on a map bank, is moved to its flops.
+The drivers of the listed nets are held in place while the tree builder runs,
+since it otherwise copies a clock gate whose flops lie far apart and leaves
+the copy's flops without a tree. Liberty's fanout limit of 8 holds in the
+tree too: a net that the tree builder leaves with more loads is split into
+groups of eight, each behind an ``sg13g2_buf_8``.
 
 Every sink is then balanced to the latest one, a partition's registers or a
 top sink, at most 5.6 ns after the pad, which leaves the 5% late derate within
