@@ -129,10 +129,40 @@ proc new_cell {master_name name} {
     incr row
   }
   set x [expr {$row % 2 ? $x0 + $lane_row_width - $offset - $width : $x0 + $offset}]
-  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu [expr {$y0 + $row * 3.78}]]
+  place_on_row $inst [ord::microns_to_dbu $x] [ord::microns_to_dbu [expr {$y0 + $row * 3.78}]]
   set cursor [list $x0 $y0 [expr {$offset + $width + 0.48}] $row]
   $inst setPlacementStatus PLACED
   return $inst
+}
+
+# A new cell takes the nearest row's y, a site of that row and the row's
+# orientation. The final cells are held FIRM through legalization, which
+# leaves them where they are, so a cell set down unflipped on a flipped row
+# would have its supply pins on the opposite rails; on the third routed chip
+# 729 of them did, and sign-off's grid check found their supply pins cut off.
+proc place_on_row {inst x y} {
+  global lane_rows lane_row_base
+  if {![info exists lane_rows]} {
+    set lane_rows {}
+    foreach row [[ord::get_db_block] getRows] {
+      set box [$row getBBox]
+      dict lappend lane_rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
+    }
+    set lane_row_base [tcl::mathfunc::min {*}[dict keys $lane_rows]]
+  }
+  set row_y [expr {$lane_row_base + round(double($y - $lane_row_base) / 3780) * 3780}]
+  if {![dict exists $lane_rows $row_y]} {
+    error "no row at y [ord::dbu_to_microns $row_y] um for [$inst getName]"
+  }
+  foreach span [dict get $lane_rows $row_y] {
+    lassign $span x_min x_max orient site
+    if {$x >= $x_min && $x < $x_max} {
+      $inst setOrient $orient
+      $inst setLocation [expr {$x_min + round(double($x - $x_min) / $site) * $site}] $row_y
+      return
+    }
+  }
+  error "no row under x [ord::dbu_to_microns $x] um at y [ord::dbu_to_microns $row_y] um for [$inst getName]"
 }
 
 proc new_net {name} {
@@ -332,6 +362,17 @@ foreach inst $new_cells {
 }
 detailed_placement
 check_placement -verbose
+set misoriented 0
+foreach inst $new_cells {
+  lassign [$inst getLocation] x y
+  foreach span [dict get $lane_rows $y] {
+    lassign $span x_min x_max orient
+    if {$x >= $x_min && $x < $x_max && [$inst getOrient] ne $orient} { incr misoriented }
+  }
+}
+if {$misoriented} {
+  error "$misoriented new capture cells do not match their row's orientation"
+}
 
 foreach lane {0 1} {
   foreach edge {rise fall} {

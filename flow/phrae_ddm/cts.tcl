@@ -206,6 +206,33 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A clock gate or test clock mux drives its tree's first buffer, which the tree
+# builder puts among the gate's flops. On the third routed chip bank 6's gate
+# stood away from it, so that its sg13g2_slgcp_1 drove 0.17 pF with 1.09 ns of
+# slew, and the bank's flops arrived 1.2 ns later on the extracted routes than
+# the balancing had estimated. Each gate and mux therefore goes to the centroid
+# of its output's loads, and the wire ahead of it, which a trunk or balancing
+# buffer drives, takes the distance.
+set moved_gates 0
+foreach inst $held_gates {
+  if {![regexp {^sg13g2_(slgcp|mux2)_} [[$inst getMaster] getName]]} continue
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set points {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} { lappend points [lrange [$iterm getAvgXY] 1 2] }
+  }
+  if {![llength $points]} continue
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  lassign [$output getAvgXY] found gate_x gate_y
+  if {abs($gate_x - $x) + abs($gate_y - $y) > 30000} {
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    incr moved_gates
+  }
+}
+utl::report "core clock tree: $moved_gates clock gates and muxes moved to their loads"
+
 # A branch point that falls on a map bank is moved off it, and its buffer can
 # end 1 mm from the flops it drives, behind a wire that the router lengthens
 # further around the bank. Such a buffer goes to its flops' centroid.
