@@ -297,7 +297,9 @@ by 2.8 ns. A builder buffer whose flops lie together but far from it, which
 happens where its branch point falls on a map bank, is moved to its flops.
 The drivers of the listed nets are held in place while the tree builder runs,
 since it otherwise copies a clock gate whose flops lie far apart and leaves
-the copy's flops without a tree. Liberty's fanout limit of 8 holds in the
+the copy's flops without a tree. Each clock gate and test clock mux is then
+moved to the first buffers of its own tree, so that the weak gate drives a
+short wire and the trunk's buffers drive the long one. Liberty's fanout limit of 8 holds in the
 tree too: a net that the tree builder leaves with more loads is split into
 groups of eight, each behind an ``sg13g2_buf_8``.
 
