@@ -1,7 +1,7 @@
 source $::env(PHRAE_DDM_FLOW)/read.tcl
 set ::env(REPORTS_DIR) $build/reports
 source $::env(FLOW_HOME)/scripts/util.tcl
-read_db $build/5_2_route.odb
+read_db $build/5_3_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(PHRAE_DDM_SDC)
 source $platform/setRC.tcl

@@ -5,6 +5,10 @@ PHRAE_DDM_SDC ?= constraints/phrae_ddm/func.sdc
 PHRAE_DDM_THREADS := 4
 PHRAE_DDM_ROUTE_THREADS := 8
 
+# margins of the repair on the extracted routes (ns)
+PHRAE_DDM_ECO_SETUP_MARGIN ?= 0.1
+PHRAE_DDM_ECO_HOLD_MARGIN ?= 0.05
+
 # mean insertion of the partition's own tree at the slow corner, from its final report
 PHRAE_DDM_BAND_LATENCY ?= 1.95
 # latest core clock arrival that the balancing aims at: 5.9 ns less 5% late derate
@@ -61,7 +65,8 @@ $(eval $(call phrae_ddm_stamp,cts,$(PHRAE_DDM_BUILD)/3_2_scan.odb $(PHRAE_DDM_BU
 $(eval $(call phrae_ddm_stamp,lane,$(PHRAE_DDM_BUILD)/4_cts.odb,$(PHRAE_DDM_READ) $(PHRAE_DDM_SDC) flow/lane_capture/design_2.tcl flow/lane_capture/design_3.tcl))
 $(eval $(call phrae_ddm_stamp,grt,$(PHRAE_DDM_BUILD)/4_2_lane.odb,$(PHRAE_DDM_READ) $(PHRAE_DDM_SDC) $(addprefix $(PHRAE_DDM_FLOW)/,global_route.tcl report.tcl)))
 $(eval $(call phrae_ddm_stamp,route,$(PHRAE_DDM_BUILD)/5_1_grt.odb,$(PHRAE_DDM_READ) $(PHRAE_DDM_SDC) $(PHRAE_DDM_FLOW)/detail_route.tcl))
-$(eval $(call phrae_ddm_stamp,final,$(PHRAE_DDM_BUILD)/5_2_route.odb,$(PHRAE_DDM_READ) $(PHRAE_DDM_SDC) $(addprefix $(PHRAE_DDM_FLOW)/,finish.tcl report.tcl) flow/ddm_band/extract.tcl))
+$(eval $(call phrae_ddm_stamp,eco,$(PHRAE_DDM_BUILD)/5_2_route.odb,$(PHRAE_DDM_READ) $(PHRAE_DDM_SDC) $(addprefix $(PHRAE_DDM_FLOW)/,eco.tcl report.tcl) flow/ddm_band/extract.tcl,PHRAE_DDM_ECO_SETUP_MARGIN=$(PHRAE_DDM_ECO_SETUP_MARGIN) PHRAE_DDM_ECO_HOLD_MARGIN=$(PHRAE_DDM_ECO_HOLD_MARGIN)))
+$(eval $(call phrae_ddm_stamp,final,$(PHRAE_DDM_BUILD)/5_3_eco.odb,$(PHRAE_DDM_READ) $(PHRAE_DDM_SDC) $(addprefix $(PHRAE_DDM_FLOW)/,finish.tcl report.tcl) flow/ddm_band/extract.tcl))
 $(eval $(call phrae_ddm_stamp,place,$(PHRAE_DDM_BUILD)/2_2_pdn.odb,$(PHRAE_DDM_READ) $(PHRAE_DDM_SDC) $(addprefix $(PHRAE_DDM_FLOW)/,place.tcl report.tcl) flow/common/ties.tcl))
 
 .PHONY: phrae_ddm-synth phrae_ddm-views phrae_ddm-floorplan phrae_ddm-place phrae_ddm-scan phrae_ddm-cts phrae_ddm-grt phrae_ddm-route phrae_ddm-early phrae_ddm-force
@@ -138,6 +143,10 @@ $(PHRAE_DDM_BUILD)/5_1_grt.odb: $(PHRAE_DDM_BUILD)/stamps/grt
 
 $(PHRAE_DDM_BUILD)/5_2_route.odb: $(PHRAE_DDM_BUILD)/stamps/route
 	$(call phrae_ddm_run,5_2_route,$(PHRAE_DDM_FLOW)/detail_route.tcl,PHRAE_DDM_ROUTE_THREADS=$(PHRAE_DDM_ROUTE_THREADS))
+
+# repair on the extracted routes, then every signal net routed again
+$(PHRAE_DDM_BUILD)/5_3_eco.odb: $(PHRAE_DDM_BUILD)/stamps/eco
+	$(call phrae_ddm_run,5_3_eco,$(PHRAE_DDM_FLOW)/eco.tcl,PHRAE_DDM_ROUTE_THREADS=$(PHRAE_DDM_ROUTE_THREADS) PHRAE_DDM_ECO_SETUP_MARGIN=$(PHRAE_DDM_ECO_SETUP_MARGIN) PHRAE_DDM_ECO_HOLD_MARGIN=$(PHRAE_DDM_ECO_HOLD_MARGIN))
 
 $(PHRAE_DDM_BUILD)/6_final.odb: $(PHRAE_DDM_BUILD)/stamps/final
 	$(call phrae_ddm_run,6_final,$(PHRAE_DDM_FLOW)/finish.tcl)
