@@ -75,3 +75,29 @@ same database read setup +0.033 ns and hold +0.145 ns (slow) and +0.007 ns
 The stage is now part of the flow ahead of the final database. The sign-off
 run of this session (``chip_signoff_2.rst``) was made on the fourth pass
 without it.
+
+Second trial, with shift's case analysis
+----------------------------------------
+
+The stage then repaired hold once more with shift's case analysis
+(``test_mode`` and ``scan_en`` at 1) on top of func's, which leaves the paths
+between func's clocks on the core clock. Run as above in
+``build/phrae_ddm_eco3``, then ``finish.tcl`` in ``build/phrae_ddm_eco4`` and
+``make phrae_ddm-flat-timing`` on it. The shift repair placed 12 hold
+buffers (-0.355 to +0.050 ns at its own reckoning), and the reroute ended
+with no violations and 87 nets above the antenna ratio.
+
+.. code-block:: text
+
+   FAIL  flat func slow setup core_clk: WNS -0.040 ns, TNS -0.061 ns, 2 of 58377 endpoints violating
+   pass  flat func slow hold core_clk: WNS 0.119 ns, TNS 0.000 ns, 0 of 58263 endpoints violating
+   FAIL  flat func fast hold core_clk: WNS -0.002 ns, TNS -0.002 ns, 1 of 58263 endpoints violating
+   pass  flat shift slow hold core_clk: WNS 0.119 ns, TNS 0.000 ns, 0 of 55907 endpoints violating
+   FAIL  flat shift fast hold core_clk: WNS -0.002 ns, TNS -0.002 ns, 1 of 55907 endpoints violating
+
+Shift hold went from -0.352 to -0.002 ns. Between the repair's reckoning
+and the new extraction, setup moved by 0.073 ns in the first trial (+0.106 to
++0.033 ns) and by 0.146 ns in the second (+0.106 to -0.040 ns), and hold by
+0.043 and 0.052 ns, since the chip's routes are all made again. The stage's
+margins are therefore raised to 0.2 ns for setup and 0.1 ns for hold; that
+setting has not been run yet.

@@ -64,6 +64,18 @@ set_false_path -to $link_outputs
 # whose rebuilt routes missed a pin (RSZ-0074). Hold buffers go in first.
 repair_timing -hold -hold_margin $::env(PHRAE_DDM_ECO_HOLD_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(PHRAE_DDM_ECO_SETUP_MARGIN) -sequence "sizeup,swap" -verbose
+
+# In shift the test clock muxes put every register on the core clock, and the
+# synchronizers' hold, which func leaves to its exceptions between clocks, is
+# timed: after the first trial of this stage 12 such endpoints missed by up to
+# 0.352 ns. The shift constraints' case analysis on top of func's leaves those
+# paths on one clock, so hold is repaired once more with it; setup is then
+# judged at the core clock's func period, which only makes the repair warier.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+repair_timing -hold -hold_margin $::env(PHRAE_DDM_ECO_HOLD_MARGIN) -verbose
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
 unset_path_exceptions -from $lanes
 unset_path_exceptions -to $link_outputs
 

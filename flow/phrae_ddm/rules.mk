@@ -5,9 +5,11 @@ PHRAE_DDM_SDC ?= constraints/phrae_ddm/func.sdc
 PHRAE_DDM_THREADS := 4
 PHRAE_DDM_ROUTE_THREADS := 8
 
-# margins of the repair on the extracted routes (ns)
-PHRAE_DDM_ECO_SETUP_MARGIN ?= 0.1
-PHRAE_DDM_ECO_HOLD_MARGIN ?= 0.05
+# margins of the repair on the extracted routes (ns): routing again moved the
+# worst setup by up to 0.15 ns and the worst hold by up to 0.05 ns from what
+# the repair had reckoned, in two trials with 0.1 and 0.05 (runs/chip_eco_1.rst)
+PHRAE_DDM_ECO_SETUP_MARGIN ?= 0.2
+PHRAE_DDM_ECO_HOLD_MARGIN ?= 0.1
 
 # mean insertion of the partition's own tree at the slow corner, from its final report
 PHRAE_DDM_BAND_LATENCY ?= 1.95
