@@ -196,3 +196,36 @@ area without macros.
      - 0
      - as band_signoff_1
      - band_signoff_2.rst
+   * - chip_route_5
+     - phrae_ddm
+     - 03a62a4
+     - GDS, extracted
+     - -1.452
+     - -182.2
+     - -0.254 (core), -0.424 (lane capture)
+     - 0
+     - 0 (router); drc not run
+     - not a valid chip: 729 lane capture cells on flipped rows unflipped
+     - chip_route_5.rst
+   * - chip_route_6
+     - phrae_ddm
+     - 81565cd
+     - GDS, extracted
+     - -1.085
+     - -33.5
+     - -0.168 (core), -0.488 (lane capture)
+     - 0
+     - 0 (router), 0 in sign-off
+     - 47,112 top cells, 932 of them diodes
+     - chip_route_6.rst
+   * - chip_eco_1
+     - phrae_ddm
+     - 882fb13
+     - repair on extracted routes, routed again, extracted
+     - +0.033 (core), -0.930 (lane capture)
+     - 0 (core)
+     - +0.007 (core), -0.488 (lane capture)
+     - 0
+     - 0 (router); drc not run
+     - 47,271 top cells
+     - chip_eco_1.rst

@@ -13,7 +13,7 @@ link.
 
 ![Chip after routing](doc/images/phrae_ddm_routed.png)
 
-The routed chip (`runs/chip_route_4.rst`): four partitions in a row, map
+The routed chip (`runs/chip_route_6.rst`): four partitions in a row, map
 banks north and south of them, the lane capture and filter bank along the
 west pads, the link along the east pads and the pad ring around.
 
@@ -21,14 +21,17 @@ Status
 ------
 
 The partition is routed to GDS and passes a whole sign-off run. The chip has
-been routed to GDS twice and has had one whole sign-off run, on the first
-pass (`runs/chip_signoff_1.rst`). The second pass moved the core clock onto a
-hand-built trunk and carries lane capture design 3, but the tree builder left
-the clock pins of four copied clock gates open, so that database is not a
-valid chip (`runs/chip_route_4.rst`). The fixes are in the flow, but the
-copied gates still get no tree of their own, which makes the clock tree
-stage slow (sinks up to 7.0 ns on estimated wires), so no third pass has
-been routed. The design is not signed off. The
+been routed to GDS four times. The fourth pass (`runs/chip_route_6.rst`),
+built by the flow of commit 81565cd, is a valid chip: every register has a
+clock, every supply pin is on the grid, and lvs, gatesim, power and ir pass.
+Its whole sign-off run (`runs/chip_signoff_2.rst`) ended SIGNOFF FAIL. It
+misses on slack (core clock setup -1.085 ns, the lane capture and shift
+hold), antenna, electrical and clocks; nine more checks failed only because
+their pending rows had gone stale, and those rows are removed. Since that run
+the flow has a stage that repairs timing on the extracted routes and routes
+the chip again (`runs/chip_eco_1.rst`). In a trial on the fourth pass it
+brought the core clock's flat setup to +0.033 ns and hold to +0.007 ns, but
+that database has had no sign-off run. The design is not signed off. The
 table gives the targets of the specification against what has been
 measured, with the run that measured each figure. Figures marked "estimate"
 rest on wires estimated from placement; the others come from extracted
@@ -42,29 +45,29 @@ parasitics.
 | mutants caught, chip | 26 of 30 and 14 of 20 | 26 of 30, 14 of 20 | `--only mutants`, commit 17fa11b |
 | mutants caught, partition | 26 of 30 and 14 of 20 | 29 of 30, 16 of 20 | `runs/band_signoff_1.rst` |
 | partition sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks, repeated on the frozen RTL | `runs/band_signoff_2.rst`, `runs/signoff.csv` |
-| chip sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL on the first routed chip: crossings, antenna, electrical, slack, clocks and levels; 24 checks pass | `runs/chip_signoff_1.rst`, `runs/signoff.csv` |
+| chip sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL on the fourth routed pass: open on slack, antenna, electrical and clocks, and nine checks failed only on stale pending rows, since removed; 17 checks pass | `runs/chip_signoff_2.rst`, `runs/signoff.csv` |
 | partition setup and hold, both modes, three corners | no violation | setup +0.117 ns (func, slow), +14.01 ns (shift); hold +0.087 ns (fast) | `runs/band_signoff_1.rst` |
-| chip setup and hold, both modes | no violation | func setup -1.370 ns (slow), hold -0.062 ns (fast) besides the lane capture; shift hold -2.171 ns (slow) | `runs/chip_route_4.rst` |
+| chip setup and hold, both modes | no violation | func setup -1.085 ns (slow), hold -0.168 ns (fast) besides the lane capture; shift hold -0.355 ns (slow). After the repair stage's trial: func setup +0.033 ns, hold +0.007 ns; shift hold -0.352 ns | `runs/chip_route_6.rst`, `runs/chip_eco_1.rst` |
 | partition clock tree (0.3 ns of the chip's skew) | about 2 ns, at most 0.3 ns spread | 1.953 ns mean, 0.215 ns spread, slow | `runs/band_signoff_1.rst` |
-| core_clk insertion, pad to any sink, flat with OCV | at most 5.9 ns | 4.011 ns (6.204 ns on the first pass) | `runs/chip_route_4.rst` |
-| core_clk skew, chip-wide, flat with OCV | at most 0.8 ns | 1.409 ns (2.763 ns on the first pass) | `runs/chip_route_4.rst` |
-| lane clock insertion | at most 3.5 ns | 2.081 and 1.865 ns | `runs/chip_route_4.rst` |
-| per-lane skew, clock minus data | at most 0.4 ns at each corner | 0.291 and 0.340 ns slow, 0.125 and 0.145 ns fast | `runs/chip_route_4.rst` |
-| lane capture slack (design review R1) | no violation | design 3: setup -1.067 and -0.670 ns slow, hold -0.438 and -0.566 ns fast | `runs/chip_route_4.rst`, `runs/lane_capture_3.rst` |
+| core_clk insertion, pad to any sink, flat with OCV | at most 5.9 ns | 4.070 ns (6.204 ns on the first pass) | `runs/chip_route_6.rst` |
+| core_clk skew, chip-wide, flat with OCV | at most 0.8 ns | 1.479 ns (2.763 ns on the first pass) | `runs/chip_route_6.rst` |
+| lane clock insertion | at most 3.5 ns | 2.000 and 1.823 ns | `runs/chip_route_6.rst` |
+| per-lane skew, clock minus data | at most 0.4 ns at each corner | 0.424 and 0.366 ns slow, 0.166 and 0.156 ns fast (0.391 ns for lane 0 at slow after the repair stage's trial) | `runs/chip_route_6.rst`, `runs/chip_eco_1.rst` |
+| lane capture slack (design review R1) | no violation | design 3: setup -0.967 and -0.915 ns slow, hold -0.488 and -0.469 ns fast | `runs/chip_route_6.rst`, `runs/lane_capture_3.rst` |
 | partition static IR drop | 1.5% | 0.088% VDD, 0.069% VSS | `runs/band_signoff_1.rst` |
-| static IR drop, both levels added | 3% a rail | 1.063% VDD, 0.889% VSS (chip 0.974% and 0.820%) | `scripts/ir_sum.py` on `runs/chip_signoff_1.rst` |
+| static IR drop, both levels added | 3% a rail | 0.998% VDD, 0.832% VSS (chip 0.910% and 0.763%) | `scripts/ir_sum.py` on `runs/chip_signoff_2.rst` |
 | partition drc and lvs | no violation | 0 and clean | `runs/band_signoff_1.rst` |
-| chip drc and lvs | no violation | 0 and clean, the partitions taken from their own run | `runs/chip_signoff_1.rst` |
+| chip drc and lvs | no violation | 0 and clean, the partitions taken from their own run | `runs/chip_signoff_2.rst` |
 | partition utilization, cells over core less SRAMs | 52% at the final design | 55.3% on the final database (47.8% at placement) | `scripts/check_floorplan.py --final` |
 | partition instances | 17,000 planned, 34,000 ceiling | 28,883 placed, 31,763 final at LAGS = 24 | `runs/band_sizing.rst` |
 | top instances | 15,000 planned, 30,000 ceiling | 38,104 placed | `runs/chip_place_1.rst` |
-| partition channels | at most 40 um, plain | 40 um; 28 flops, 12 tie cells and a clock gate of the bank pipelines left in them | `scripts/check_floorplan.py`, `runs/chip_route_4.rst` |
-| scan shift through every chain | every chain returns its pattern | partition 2 of 2; chip 10 of 10 on the first routed pass, 8 of 10 on the second | `make scan-shift-band`, `make scan-shift-chip` |
+| partition channels | at most 40 um, plain | 40 um; 26 flops, 12 tie cells, 3 clock gates and a few gates of the bank pipelines left in them | `scripts/check_floorplan.py`, `runs/chip_route_6.rst` |
+| scan shift through every chain | every chain returns its pattern | partition 2 of 2; chip 10 of 10 on the fourth routed pass | `make scan-shift-band`, `make scan-shift-chip` on `runs/chip_route_6.rst` |
 | four-state control outputs after reset | never unknown | 68 checks pass | `make fourstate`, commit 17fa11b |
 
 Every miss stands in `signoff/pending` with its figure. The chip's sign-off
 command is run whole with `signoff run signoff/phrae_ddm.toml`. The whole run
-took 2 hours 51 minutes in `runs/chip_signoff_1.rst`, almost all of it in
+took 2 hours 20 minutes in `runs/chip_signoff_2.rst`, almost all of it in
 drc.
 
 RTL freeze
