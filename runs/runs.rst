@@ -229,3 +229,14 @@ area without macros.
      - 0 (router); drc not run
      - 47,271 top cells
      - chip_eco_1.rst
+   * - chip_signoff_2
+     - phrae_ddm
+     - 81565cd
+     - whole sign-off run
+     - -1.085
+     - -45.9
+     - -0.488 (lane capture), -0.103 (core, typical)
+     - 0
+     - 0
+     - as chip_route_6
+     - chip_signoff_2.rst

@@ -29,9 +29,10 @@ misses on slack (core clock setup -1.085 ns, the lane capture and shift
 hold), antenna, electrical and clocks; nine more checks failed only because
 their pending rows had gone stale, and those rows are removed. Since that run
 the flow has a stage that repairs timing on the extracted routes and routes
-the chip again (`runs/chip_eco_1.rst`). In a trial on the fourth pass it
-brought the core clock's flat setup to +0.033 ns and hold to +0.007 ns, but
-that database has had no sign-off run. The design is not signed off. The
+the chip again (`runs/chip_eco_1.rst`). In two trials on the fourth pass it
+brought the core clock's flat setup to within 0.04 ns of zero and hold to
+within 0.002 ns, in shift as well, but neither database has had a sign-off
+run. The design is not signed off. The
 table gives the targets of the specification against what has been
 measured, with the run that measured each figure. Figures marked "estimate"
 rest on wires estimated from placement; the others come from extracted
@@ -47,7 +48,7 @@ parasitics.
 | partition sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks, repeated on the frozen RTL | `runs/band_signoff_2.rst`, `runs/signoff.csv` |
 | chip sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL on the fourth routed pass: open on slack, antenna, electrical and clocks, and nine checks failed only on stale pending rows, since removed; 17 checks pass | `runs/chip_signoff_2.rst`, `runs/signoff.csv` |
 | partition setup and hold, both modes, three corners | no violation | setup +0.117 ns (func, slow), +14.01 ns (shift); hold +0.087 ns (fast) | `runs/band_signoff_1.rst` |
-| chip setup and hold, both modes | no violation | func setup -1.085 ns (slow), hold -0.168 ns (fast) besides the lane capture; shift hold -0.355 ns (slow). After the repair stage's trial: func setup +0.033 ns, hold +0.007 ns; shift hold -0.352 ns | `runs/chip_route_6.rst`, `runs/chip_eco_1.rst` |
+| chip setup and hold, both modes | no violation | func setup -1.085 ns (slow), hold -0.168 ns (fast) besides the lane capture; shift hold -0.355 ns (slow). After the repair stage's two trials: func setup +0.033 and -0.040 ns, hold +0.007 and -0.002 ns; shift hold -0.352 ns, then -0.002 ns with shift's repair | `runs/chip_route_6.rst`, `runs/chip_eco_1.rst` |
 | partition clock tree (0.3 ns of the chip's skew) | about 2 ns, at most 0.3 ns spread | 1.953 ns mean, 0.215 ns spread, slow | `runs/band_signoff_1.rst` |
 | core_clk insertion, pad to any sink, flat with OCV | at most 5.9 ns | 4.070 ns (6.204 ns on the first pass) | `runs/chip_route_6.rst` |
 | core_clk skew, chip-wide, flat with OCV | at most 0.8 ns | 1.479 ns (2.763 ns on the first pass) | `runs/chip_route_6.rst` |
