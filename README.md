@@ -173,4 +173,7 @@ per rail. It takes hours and runs outside CI.
 Other targets: `make cases` regenerates `tests/cases/` from the model, and
 `make ddm_band-views`, `make phrae_ddm-route` and `make phrae_ddm-gds` build
 each level's stages, with a database after each stage in `build/`. A stage is
-rebuilt when the content of its inputs changes.
+rebuilt when the content of its inputs changes. The chip's last stage before
+the final database (`flow/phrae_ddm/eco.tcl`) extracts the detailed routes,
+repairs hold in func and again with shift's case analysis and setup by
+sizing on them, and routes the chip again.
