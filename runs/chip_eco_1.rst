@@ -73,7 +73,7 @@ same database read setup +0.033 ns and hold +0.145 ns (slow) and +0.007 ns
 (fast) on the core clock.
 
 The stage is now part of the flow ahead of the final database. The sign-off
-run of this session (``chip_signoff_2.rst``) was made on the fourth pass
+run ``chip_signoff_2.rst`` was made on the fourth pass
 without it.
 
 Second trial, with shift's case analysis
