@@ -2,7 +2,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned 17,000 instances at LAGS = 32; ceiling at twice that
+# first estimate 17,000 instances at LAGS = 32; ceiling at twice that
 cells = 34000
 
 [[corner]]
@@ -39,3 +39,9 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.3]
+
+# outline at 52% utilization of the final cells (627,400 um2 at the first
+# whole sign-off) over the core less the two SRAMs, 3:2, rounded up by about 1%
+[[goal]]
+figure = "die_area_um2"
+max = 1800000

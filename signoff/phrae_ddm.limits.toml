@@ -2,7 +2,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned 15,000 instances of the top's own; ceiling at twice that
+# first estimate 15,000 instances of the top's own; ceiling at twice that
 cells = 30000
 
 [[corner]]
@@ -105,3 +105,9 @@ load_ff = 5000
 [[goal]]
 figure = "bench_map_cycles"
 max = 8000
+
+# outline from four partitions at their 52% outline in one row with 40 um
+# channels, the map bank rows, the front end and link strips and the pad ring
+[[goal]]
+figure = "die_area_um2"
+max = 19000000
