@@ -5,6 +5,8 @@ import re
 import sys
 
 SKEW_LIMIT_NS = 0.4
+# stable part of the 12.5 ns bit time at the pads, which the digitizer guarantees
+DATA_WINDOW_NS = 4.4
 COLUMNS = ["corner", "lane", "flop", "edge", "setup_clock", "setup_data", "setup_slack",
            "hold_clock", "hold_data", "hold_slack"]
 CORNERS = {"slow": "slow corner (1.08 V, 125 C)", "fast": "fast corner (1.32 V, -40 C; SRAMs -55 C)"}
@@ -135,6 +137,30 @@ def main():
 
     text += ["Summary", "-------", ""]
     text += table(["lane", "corner", "skew (ns)", "setup slack (ns)", "hold slack (ns)", "targets"], summary)
+
+    # A setup slack S lets the data's change end S later at the pads, and a hold
+    # slack H lets it begin H earlier, so the capture needs a stable window of
+    # the guaranteed one less both. Across corners the worse of each counts.
+    windows, window_lines = [], []
+    for lane in ("0", "1"):
+        worst = {}
+        for corner, (notes, rows) in corners.items():
+            lane_rows = [row for row in rows if row["lane"] == lane]
+            worst[corner] = (min(row["setup_slack"] for row in lane_rows),
+                             min(row["hold_slack"] for row in lane_rows))
+        worst["both"] = (min(value[0] for value in worst.values()), min(value[1] for value in worst.values()))
+        for corner, (setup_slack, hold_slack) in worst.items():
+            needed = DATA_WINDOW_NS - setup_slack - hold_slack
+            windows.append([lane, corner, f"{setup_slack:.3f}", f"{hold_slack:.3f}", f"{needed:.3f}"])
+            window_lines.append(f"figure lane {lane} data window needed, {corner}: {needed:.3f} ns "
+                                f"(the digitizer guarantees {DATA_WINDOW_NS} ns)")
+    text += ["", "Data window", "-----------", ""]
+    text += [f"The digitizer keeps each sample stable for {DATA_WINDOW_NS} ns of the 12.5 ns bit time at the",
+             "pads. The window that the capture needs is that figure less the lane's worst setup and",
+             "hold slack, at one corner or, for the row ``both``, with the worst of each over the two",
+             "corners, which is the window a chip must meet across process and temperature.", ""]
+    text += table(["lane", "corner", "setup slack (ns)", "hold slack (ns)", "window needed (ns)"], windows)
+    verdicts += window_lines
     os.makedirs(os.path.dirname(os.path.abspath(arguments.out)), exist_ok=True)
     with open(arguments.out, "w") as target:
         target.write("\n".join(text) + "\n")
