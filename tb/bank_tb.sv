@@ -189,6 +189,70 @@ module bank_tb;
     end
   end
 
+  // Round-robin order, checked against the bench's own copy of the request registers: after a
+  // grant the next one goes to the first waiting source after it, in the order band 0 to 3 and
+  // then the readout. A waiting source is granted in the cycle where its ready rises.
+  bit slot_full [5] = '{1'b0, 1'b0, 1'b0, 1'b0, 1'b0};
+  int next_first = -1;
+  int order_checked = 0;
+  int order_passed_lower = 0;
+
+  always @(negedge clk) begin
+    bit valid [5];
+    bit ready [5];
+    int waiting_sources;
+    int grants;
+    int granted;
+    int expected;
+    int lowest;
+
+    for (int source = 0; source < 4; source++) begin
+      valid[source] = band_valid[source];
+      ready[source] = band_ready[source];
+    end
+    valid[4] = read_valid;
+    ready[4] = read_ready;
+
+    waiting_sources = 0;
+    grants = 0;
+    granted = -1;
+    lowest = -1;
+    for (int source = 0; source < 5; source++) begin
+      if (slot_full[source]) begin
+        waiting_sources++;
+        if (lowest < 0) lowest = source;
+        if (ready[source]) begin
+          grants++;
+          granted = source;
+        end
+      end
+    end
+
+    if (waiting_sources > 0) begin
+      if (grants != 1) begin
+        fail($sformatf("%0d grants with %0d sources waiting", grants, waiting_sources));
+      end else begin
+        if (next_first >= 0) begin
+          expected = -1;
+          for (int offset = 0; offset < 5 && expected < 0; offset++) begin
+            if (slot_full[(next_first + offset) % 5]) expected = (next_first + offset) % 5;
+          end
+          if (granted != expected) begin
+            fail($sformatf("grant to source %0d, expected %0d (first after %0d among %b)", granted, expected,
+                           (next_first + 4) % 5, {slot_full[4], slot_full[3], slot_full[2], slot_full[1], slot_full[0]}));
+          end
+          if (waiting_sources > 1) order_checked++;
+          if (expected != lowest) order_passed_lower++;
+        end
+        next_first = (granted + 1) % 5;
+      end
+    end
+
+    for (int source = 0; source < 5; source++) begin
+      slot_full[source] = (slot_full[source] && source != granted) || (valid[source] && ready[source]);
+    end
+  end
+
   task automatic wait_idle();
     int quiet [1];
     quiet[0] = 0;
@@ -337,7 +401,8 @@ module bank_tb;
     end
     wait_idle();
 
-    // mixed traffic on few cells, then every written cell read back
+    // mixed traffic on few cells, with reads of other cells among it, then every written cell read back
+    for (int step = 0; step < 150; step++) read_back(step % 4, 8'(8'h80 + $urandom_range(7)));
     for (int step = 0; step < 600; step++) begin
       int band;
       int address;
@@ -362,6 +427,9 @@ module bank_tb;
     if (reads_checked == checked_before) fail("no cell read back");
 
     $display("[%0d] %0d reads checked", cycle, reads_checked);
+    $display("[%0d] round-robin order checked on %0d grants among several waiting, %0d of them passing over a lower source",
+             cycle, order_checked, order_passed_lower);
+    if (order_checked == 0 || order_passed_lower == 0) fail("no grant tested the round-robin order");
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
