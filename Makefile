@@ -9,7 +9,7 @@ PYTHON ?= python3
 THREADS ?= 4
 export NUM_CORES := $(THREADS)
 
-.PHONY: check cases model-test bench-band bench-chip bench-bank-pipeline early-chip-synth signoff clean \
+.PHONY: check cases model-test bench-band bench-chip bench-bank-pipeline bench-band-unit early-chip-synth signoff clean \
   ddm_band-utilization phrae_ddm-floorplan-check ir-sum
 
 include flow/ddm_band/rules.mk
@@ -48,11 +48,35 @@ bench-bank-pipeline:
 	grep -qx 'BENCH PASS' $(BANK_BUILD)/run.log && ! grep -q 'BENCH FAIL' $(BANK_BUILD)/run.log || { tail -20 $(BANK_BUILD)/run.log; exit 1; }
 	tail -3 $(BANK_BUILD)/run.log
 
+# partition alone with the top's receive register and the bench as banks: result
+# saturation, drain stall and skid buffer; LANE_DROPS and ramp counters at their limit
+UNIT_BUILD := build/h2_unit
+UNIT_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+  -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -j 4
+unit_run = $(UNIT_BUILD)/$(1)/sim $(3) > $(UNIT_BUILD)/$(1)/$(2).log 2>&1 || { tail -20 $(UNIT_BUILD)/$(1)/$(2).log; exit 1; }; \
+  grep -qx 'BENCH PASS' $(UNIT_BUILD)/$(1)/$(2).log && ! grep -q 'BENCH FAIL' $(UNIT_BUILD)/$(1)/$(2).log \
+  || { tail -20 $(UNIT_BUILD)/$(1)/$(2).log; exit 1; }; grep -v '^- ' $(UNIT_BUILD)/$(1)/$(2).log | tail -3
+bench-band-unit:
+	mkdir -p $(UNIT_BUILD)/band $(UNIT_BUILD)/counters
+	verilator $(UNIT_FLAGS) --Mdir $(UNIT_BUILD)/band -o sim --top-module band_tb \
+	  $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
+	  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	  rtl/common/clock_gate.sv rtl/common/reset_sync.sv rtl/common/sync_bit.sv rtl/common/sram_1p_1024x64.sv \
+	  rtl/band/*.sv rtl/top/top_receive.sv tb/band_tb.sv > $(UNIT_BUILD)/band/build.log 2>&1 \
+	  || { tail -20 $(UNIT_BUILD)/band/build.log; exit 1; }
+	verilator $(UNIT_FLAGS) --Mdir $(UNIT_BUILD)/counters -o sim --top-module counters_tb \
+	  rtl/common/sync_bit.sv rtl/front/front_drops.sv rtl/front/front_ramp_check.sv tb/counters_tb.sv \
+	  > $(UNIT_BUILD)/counters/build.log 2>&1 || { tail -20 $(UNIT_BUILD)/counters/build.log; exit 1; }
+	$(call unit_run,band,saturation,+test=saturation)
+	$(call unit_run,band,stall,+test=stall)
+	$(call unit_run,counters,limits,)
+
 # CI places only the partition, so the chip's constraints are held to the synthesized netlist
 early-chip-synth: phrae_ddm-synth
 	signoff run signoff/phrae_ddm.toml --early build/phrae_ddm/1_synth.v
 
-check: model-test bench-bank-pipeline bench-band bench-chip fourstate ddm_band-place ddm_band-early ddm_band-floorplan-check scan-shift-band early-chip-synth
+check: model-test bench-bank-pipeline bench-band-unit bench-band bench-chip fourstate ddm_band-place ddm_band-early ddm_band-floorplan-check scan-shift-band early-chip-synth
 
 # the partition's utilization on its final database, the chip's channels, and
 # the IR drop of both levels added per rail
