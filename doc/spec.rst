@@ -25,26 +25,39 @@ Levels
    * - Level
      - Module
      - Copies
-     - Planned instances
+     - First estimate
+     - Placed instances (plan)
      - Memories
    * - chip
      - ``phrae_ddm``
      - 1
      - 15,000 of its own
+     - 38,104 of its own
      - 8 x ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` (map banks)
    * - band partition, hardened
      - ``ddm_band``
      - 4 (``u_band0`` to ``u_band3``)
-     - 17,000 planned, about 22,000 synthesized at ``LAGS`` = 24
+     - 17,000
+     - 28,883 at ``LAGS`` = 24
      - 2 x ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` (sample buffers)
+
+The first estimates were made before any RTL existed. The plan now takes the
+placed counts, which the run records measure, and the ceilings of twice the
+first estimates stay as they were.
 
 ``LAGS`` is the partition's only sizing parameter (24 to 48). It sets the lags
 per pass and so the map width. Passes per interval are fixed at eight and
-Doppler bins per pass at two, so a map has 16 bins. The first synthesis gave
-26,500 cells at ``LAGS`` = 32 and 21,700 at 24, where the correlators, their
-shadows and the drain take nearly all of the area. ``LAGS`` is therefore 24,
-the value nearest the planned 17,000 instances, and the partition stays above
-that size. The run records give the counts.
+Doppler bins per pass at two, so a map has 16 bins. Each lag costs about 720
+cells, 148 of them flops, and about 8,000 cells do not depend on ``LAGS``, so
+the estimate of 17,000 would need about nine lags. ``LAGS`` is therefore 24,
+the lowest accepted value, and the partition is placed with 28,883 instances
+(``runs/band_sizing.rst``, ``runs/band_place_2.rst``), within its ceiling of
+34,000.
+
+The top was synthesized with 41,017 cells, 8,964 of them buffers, and placed
+with 38,104 (``runs/chip_place_1.rst``). Sign-off holds the synthesized count
+to 1.5 times the limits' setting of 30,000 cells, and the chip's run
+(``runs/chip_signoff_2.rst``) read 41,187 against that 45,000.
 
 Clocks and modes
 ----------------
@@ -333,8 +346,14 @@ strip beside an SRAM. Signals route on Metal1 to Metal5. The grid is on Metal5
 and TopMetal1, with Metal5 straps crossing the SRAMs' Metal4 supply pins.
 
 Utilization is the standard-cell area over the core area less the SRAM
-footprints, 52% at the final design. The outline follows from the synthesized
-area and is recorded with the first placement in the run records.
+footprints, 52% at the final design. The floorplan stage takes the cell area
+of the scan netlist, multiplies it by the growth still to come, and picks the
+3:2 outline, in steps of 3.36 by 5.04 um, whose utilization comes nearest 52%.
+From the scan netlist (513,713 um2) to the final database of the first routed
+partition (627,400 um2) the cells grew by 22.1%: 5.4% in repair at
+placement and 15.5% in the clock tree and hold buffers after it
+(``runs/band_signoff_1.rst``). With that growth the outline is 1088.64 by
+1632.96 um, 1,777,706 um2.
 
 Chip
 ~~~~
