@@ -1,7 +1,8 @@
 # floorplan: final utilization over the core less the SRAM footprints
 export BAND_UTILIZATION = 0.52
-# clock tree, hold and repair buffers still to come after placement
-export BAND_AREA_GROWTH = 1.15
+# Repair, the clock tree and hold buffers grew the cells by 22.1% from the
+# scan netlist to the final database (513,713 to 627,400 um2).
+export BAND_AREA_GROWTH = 1.221
 # margins on the track grid in x and on whole rows in y
 export BAND_CORE_MARGIN_X = 6.72
 export BAND_CORE_MARGIN_Y = 7.56
