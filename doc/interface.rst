@@ -144,6 +144,32 @@ transmitter finish that response: it sends zero nibbles up to the length given
 in its header and then the bitwise inverse of the correct CRC, so the host sees
 a well-framed packet that fails its CRC check.
 
+A host reset stops the transmitter at once. ``host_tx_data`` is 0x0 from the
+assertion of ``host_rst_n``, a response on the link is cut short, and the rest
+of it is never sent. The core keeps running through a host reset. Requests
+still in the request FIFO are discarded and get no response, but a request
+that the decoder has taken whole before the flush reaches the core is carried
+out. A write takes effect, a read is made, and a map readout runs to its end
+and clears ``unread`` although the map is not sent.
+
+The response to a request that the core has taken is dropped if the core
+begins it before the flush has ended there, which is one synchronizer delay
+(see "Response latency") after the release of ``host_rst_n``. A response that
+the core begins later is sent whole, with a good CRC, after the reset and ahead
+of the responses to later requests. The core begins the response to a read or
+write of n words 6n + 4 core cycles after the decoder takes the request's last
+nibble. The decoder takes it 4 host cycles and 2 to 3 core cycles after that
+nibble is taken at the pins, one core cycle more if the synchronizer resolves
+late. A reset of the minimum length therefore drops the response to a taken
+request of one or two words, while that of three or four words can be sent
+after the reset. A request that waits behind a map reply is taken once the
+reply's header has been written, and its response begins only after the rest
+of the map has been read and dropped. That takes at least 9 core cycles a
+word, 3,465 core cycles (841 host cycles) for a whole map of 385 words at
+``LAGS`` = 24. After a shorter host reset the host must be ready for the
+response to a request that it sent before the reset, and can tell it by its
+opcode and address.
+
 No port accepts a transfer while the logic behind it is in reset. Requests that
 arrive while the core is in reset, or before the request FIFO has finished its
 flush, are dropped whole and counted in ``LINK_ERRORS.dropped``.
@@ -299,6 +325,41 @@ band as it was when the readout started (see ``BAND_STATUS``). Responses leave
 in the order of their requests. Writes take effect in the order of their
 registers within a request, and before the acknowledge is queued. A register
 read that follows a write in the same order sees the written value.
+
+Response latency
+~~~~~~~~~~~~~~~~
+
+On an idle link the host takes the first nibble of the response to a one-word
+register read 10.5 host cycles after the rising edge of ``host_rx_clk`` that
+takes the request's last nibble, or 11.5 host cycles after it when the
+synchronizer into the host clock resolves late. Each further word of a read or
+write adds 6 core cycles to the third stage below. A two-flop synchronizer
+passes a FIFO pointer one to two cycles of its own clock after the pointer
+changes, and one cycle more when its first stage resolves late. The path is
+given at the nominal clocks (40 ns and 9.708 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - input stages and request FIFO write
+     - 4 host
+   * - write pointer into the core clock
+     - 1 to 2 core, 3 when late
+   * - decoder take, check and register read, first response nibble written
+     - 12 core
+   * - write pointer into the host clock
+     - 1 to 2 host, 3 when late
+   * - transmitter output register
+     - 1 host
+   * - to the rising edge of ``host_tx_clk``
+     - 0.5 host
+
+The first three stages end 7.16 to 7.40 host cycles after the request's last
+nibble, or 7.64 with a late core synchronizer. The host clock's synchronizer
+therefore takes the response's first write at the eighth host edge after that
+nibble, and the transmitter sends the start code from the tenth.
 
 Registers
 ---------

@@ -1,3 +1,4 @@
+import math
 from dataclasses import dataclass, field
 
 import numpy as np
@@ -473,3 +474,65 @@ def map_status(unread, overrun, map_count):
 def map_response(band, status, cells):
     words = [status] + map_cells(cells)
     return packet(OP_MAP_DATA, band, len(words), words)
+
+
+# link timing and host reset, in nanoseconds from the rising host_rx_clk edge that takes a
+# request's last nibble at the pins
+
+HOST_PERIOD_NS = 40.0
+CORE_PERIOD_NS = 9.708
+
+
+def next_edge(time, period):
+    return (math.floor(time / period) + 1) * period
+
+
+def core_take_window(host_period=HOST_PERIOD_NS, core_period=CORE_PERIOD_NS):
+    """Earliest and latest time at which the request decoder takes the last nibble."""
+    return 4 * host_period + 2 * core_period, 4 * host_period + 4 * core_period
+
+
+def response_begin_cycles(words):
+    """Core cycles from the take to the generator beginning the response to a register request."""
+    return 6 * words + 4
+
+
+def response_latency(words=1, host_period=HOST_PERIOD_NS, core_period=CORE_PERIOD_NS):
+    """Least and most host cycles to the host taking the response's first nibble, on an idle link."""
+    take_first, take_last = core_take_window(host_period, core_period)
+    push_cycles = response_begin_cycles(words) + 1
+    first = next_edge(take_first + push_cycles * core_period, host_period)
+    last = next_edge(take_last + push_cycles * core_period, host_period) + host_period
+    return first / host_period + 2.5, last / host_period + 2.5
+
+
+def host_reset_outcome(words, assert_ns, release_ns, host_period=HOST_PERIOD_NS, core_period=CORE_PERIOD_NS):
+    """What the host sees of a register request's response when host_rst_n is asserted at assert_ns
+    and released at release_ns, on an idle link.
+
+    "lost": the request was still in the receiver or the request FIFO.
+    "dropped": the response never leaves.
+    "after": the response leaves whole after the release.
+    "cut": the response was already on host_tx_data.
+    None: the outcome depends on the synchronizers' phase.
+    """
+    take_first, take_last = core_take_window(host_period, core_period)
+    latency_first, latency_last = response_latency(words, host_period, core_period)
+    flush_start = (assert_ns + core_period, assert_ns + 3 * core_period)
+    flush_end = (release_ns + core_period, release_ns + 3 * core_period)
+    begin = (take_first + response_begin_cycles(words) * core_period,
+             take_last + response_begin_cycles(words) * core_period)
+
+    if assert_ns >= latency_last * host_period:
+        return "cut"
+    if assert_ns >= latency_first * host_period:
+        return None
+    if take_first >= flush_start[1]:
+        return "lost"
+    if take_last >= flush_start[0]:
+        return None
+    if begin[1] < flush_end[0]:
+        return "dropped"
+    if begin[0] > flush_end[1]:
+        return "after"
+    return None

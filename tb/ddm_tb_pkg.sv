@@ -28,7 +28,10 @@ package ddm_tb_pkg;
   localparam int MAX_MAPS = 64;
   localparam int RESPONSE_TIMEOUT = 20000;
   localparam int DONE_SLACK = 600;
-  localparam real ANSWER_LIMIT = 16.0;
+  // one-word read on an idle link, from the last request nibble to the first response nibble
+  // at the pins, as derived in the interface manual, section "Response latency"
+  localparam real ANSWER_MIN = 10.5;
+  localparam real ANSWER_MAX = 11.5;
   localparam realtime HOST_PERIOD = 40.0;
   localparam realtime HOST_DRIVE = 10.0;
   localparam realtime LANE_PERIOD = 25.0;
@@ -1413,6 +1416,16 @@ package ddm_tb_pkg;
       end
     endtask
 
+    function void check_latency(input Response response);
+      real latency;
+      latency = (response.start_time - response.request_end) / HOST_PERIOD;
+      note($sformatf("read on an idle link answered %0.1f host cycles after the request", latency));
+      if (latency < ANSWER_MIN - 0.01 || latency > ANSWER_MAX + 0.01) begin
+        fail($sformatf("read on an idle link answered %0.1f host cycles after the request, expected %0.1f to %0.1f",
+                       latency, ANSWER_MIN, ANSWER_MAX));
+      end
+    endfunction
+
     task test_registers();
       logic [31:0] values[$];
       logic [31:0] previous[$];
@@ -1428,16 +1441,13 @@ package ddm_tb_pkg;
       // identity and reset values
       reg_expect(ADDR_ID, CHIP_ID);
 
-      // On an idle link a one-word read crosses into the core and back in about ten host cycles.
-      // Anything queued ahead of it in the response FIFO shows as a later start code.
+      // Anything queued ahead of a read on an idle link shows as a later start code. The idle gaps
+      // move the request against the core clock.
       for (int item = 0; item < 4; item++) begin
         host_idle(40 + 3 * item);
         send_request(OP_READ, ADDR_ID, 16'd1, none);
         recv_response(response);
-        if (response.start_time - response.request_end > ANSWER_LIMIT * HOST_PERIOD) begin
-          fail($sformatf("read on an idle link answered %0.1f host cycles after the request, limit %0.0f",
-                         (response.start_time - response.request_end) / HOST_PERIOD, ANSWER_LIMIT));
-        end
+        check_latency(response);
       end
       reg_expect(ADDR_CTRL, 32'h0);
       reg_expect(ADDR_N_COH, 32'd1000);
@@ -1976,6 +1986,141 @@ package ddm_tb_pkg;
       read_and_check_link_map(0);
       reg_read1(ADDR_LINK_ERRORS, value);
       if (value[15:0] != 0) fail($sformatf("LINK_ERRORS %08h at the end", value));
+
+      host_reset_queued();
+    endtask
+
+    // The reset lasts the minimum of four host cycles and starts 3 ns after the given number of
+    // edges from the last request nibble. The stream's first nibble is taken at the first rising
+    // edge after the release.
+    realtime host_release_time = 0.0;
+
+    task host_reset_then_send(input int cycles, input logic [3:0] stream[$]);
+      repeat (cycles) @(posedge vif.host_rx_clk);
+      #(3.0);
+      vif.host_rst_n = 1'b0;
+      repeat (4) begin
+        @(posedge vif.host_tx_clk);
+        if (vif.host_tx_data != 4'h0) fail($sformatf("host_tx_data %h during the host reset", vif.host_tx_data));
+        @(posedge vif.host_rx_clk);
+      end
+      #(3.0);
+      vif.host_rst_n = 1'b1;
+      host_release_time = $realtime;
+      #(HOST_DRIVE - 3.0);
+      vif.host_rx_data = stream.pop_front();
+      host_send(stream);
+    endtask
+
+    // responses queued in the core at a host reset
+    task host_reset_queued();
+      Response     response;
+      logic [31:0] values[$];
+      logic [31:0] none[$];
+      logic [31:0] errors;
+      logic [31:0] value;
+      logic [3:0]  stream[$];
+      logic [3:0]  next[$];
+      int          delays[$];
+      int          cut;
+      int          polls [1];
+      bit          unread [1];
+
+      reg_read1(ADDR_LINK_ERRORS, errors);
+      cut = monitor_cut;
+
+      // A one-word read that the core has taken is dropped, whether the reset comes before its
+      // response begins or while the response is written into the FIFO.
+      delays = '{5, 9};
+      foreach (delays[item]) begin
+        stream.delete();
+        build_packet(stream, OP_READ, ADDR_COEF + 16'(item), 16'd1, none, 16'h0000);
+        host_send(stream);
+        next.delete();
+        build_packet(next, OP_READ, ADDR_N_SUM, 16'd1, none, 16'h0000);
+        host_reset_then_send(delays[item], next);
+        add_pending(OP_READ, ADDR_N_SUM, 16'd1);
+        recv_response(response);
+        if (response.words.size() != 1 || response.words[0] != 32'd1) begin
+          fail("N_SUM read in the first cycle after the host reset");
+        end
+        if (response.start_time < host_release_time) fail("response to a request after the host reset came early");
+      end
+      note("one-word reads queued in the core dropped by the host reset");
+
+      // a four-word write taken just before the reset is carried out and acknowledged after it
+      for (int word = 0; word < 4; word++) values.push_back(32'hC0DE_0000 + 32'(word));
+      stream.delete();
+      build_packet(stream, OP_WRITE, ADDR_COEF, 16'd4, values, 16'h0000);
+      host_send(stream);
+      add_pending(OP_WRITE, ADDR_COEF, 16'd4);
+      next.delete();
+      build_packet(next, OP_READ, ADDR_COEF, 16'd4, none, 16'h0000);
+      host_reset_then_send(5, next);
+      add_pending(OP_READ, ADDR_COEF, 16'd4);
+      recv_response(response);
+      if (response.start_time < host_release_time) fail("write acknowledge not held past the host reset");
+      note($sformatf("write taken before the host reset acknowledged %0.1f host cycles after the release",
+                     (response.start_time - host_release_time) / HOST_PERIOD));
+      recv_response(response);
+      if (response.words.size() != 4 || response.words[0] != values[0] || response.words[3] != values[3]) begin
+        fail("write taken before the host reset did not take effect");
+      end
+
+      // a read cut on the link, and the read behind it in the request FIFO discarded
+      stream.delete();
+      build_packet(stream, OP_READ, band_addr(0, OFFSET_DOP_BASE), 16'd4, none, 16'h0000);
+      build_packet(stream, OP_READ, ADDR_ID, 16'd1, none, 16'h0000);
+      host_send(stream);
+      next.delete();
+      build_packet(next, OP_READ, ADDR_N_SUM, 16'd1, none, 16'h0000);
+      host_reset_then_send(5, next);
+      add_pending(OP_READ, ADDR_N_SUM, 16'd1);
+      if (monitor_cut != cut + 1) fail("four-word read was not on the link at the host reset");
+      recv_response(response);
+      if (response.words.size() != 1 || response.words[0] != 32'd1) begin
+        fail("N_SUM read after a read left in the request FIFO");
+      end
+
+      // one summation, so that band 3 holds an unread map
+      reg_write1(ADDR_CTRL, CTRL_RUN | CTRL_LANE_EN | CTRL_RAMP_CHECK);
+      reg_expect(ADDR_STATUS, 32'h1, 32'h1);
+      reg_write1(ADDR_CTRL, CTRL_LANE_EN | CTRL_RAMP_CHECK);
+      polls[0] = 0;
+      unread[0] = 1'b0;
+      while (!unread[0] && polls[0] < 40) begin
+        host_idle(250);
+        reg_read1(band_addr(3, OFFSET_BAND_STATUS), value);
+        unread[0] = value[BAND_UNREAD];
+        polls[0]++;
+      end
+      if (!unread[0]) fatal("no summation completed in band 3");
+
+      // A read waiting behind a map reply is answered after the rest of the map has been read
+      // and dropped. The readout still runs to its end and clears unread.
+      send_request(OP_MAP_READ, 16'h0003, 16'd0, none);
+      wait_map_reply(100);
+      send_request(OP_READ, ADDR_ID, 16'd1, none);
+      next.delete();
+      build_packet(next, OP_READ, ADDR_N_SUM, 16'd1, none, 16'h0000);
+      host_reset_then_send(5, next);
+      add_pending(OP_READ, ADDR_N_SUM, 16'd1);
+      void'(pending.pop_front());
+      if (monitor_cut != cut + 2) fail("map reply was not cut by the host reset");
+      recv_response(response);
+      if (response.words.size() != 1 || response.words[0] != CHIP_ID) fail("ID read held past the host reset");
+      note($sformatf("read behind the cut map reply answered %0.1f host cycles after the release",
+                     (response.start_time - host_release_time) / HOST_PERIOD));
+      recv_response(response);
+      if (response.words.size() != 1 || response.words[0] != 32'd1) begin
+        fail("N_SUM read after the held read");
+      end
+      reg_expect(band_addr(3, OFFSET_BAND_STATUS), 32'h0000_0001);
+
+      expect_silence(50);
+      reg_read1(ADDR_LINK_ERRORS, value);
+      if (value != errors) fail($sformatf("LINK_ERRORS %08h after the queued responses, %08h before", value, errors));
+      if (stray_nibbles != 0) fail("stray nibbles on host_tx_data");
     endtask
 
     task test_reset_lane(input int lane);

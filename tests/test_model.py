@@ -1,3 +1,4 @@
+import re
 import shutil
 from pathlib import Path
 
@@ -9,6 +10,7 @@ from model.case_files import check_case
 from model.generate_cases import prototype_coefficients
 
 CASES = Path(__file__).resolve().parent / "cases"
+BENCH_PACKAGE = Path(__file__).resolve().parents[1] / "tb" / "ddm_tb_pkg.sv"
 
 
 def ascii_nibbles(text):
@@ -181,3 +183,28 @@ def test_corrupted_expected_map_is_caught(tmp_path):
     faults = check_case(copy)
     assert len(faults) == 1 and faults[0].startswith("band 2 map 0: cell 100")
 
+
+def test_response_latency_of_a_one_word_read():
+    assert chip.response_latency(1) == (10.5, 11.5)
+
+
+def test_bench_latency_limits_match_model():
+    text = BENCH_PACKAGE.read_text()
+    limits = [float(re.search(rf"localparam real {name} = ([0-9.]+);", text).group(1))
+              for name in ("ANSWER_MIN", "ANSWER_MAX")]
+    assert tuple(limits) == chip.response_latency(1)
+
+
+# the bench's host reset steps: asserted 3 ns after an edge for four host cycles
+@pytest.mark.parametrize("words, cycles, outcome", [(1, 2, "lost"), (1, 5, "dropped"), (1, 9, "dropped"),
+                                                    (4, 5, "after"), (1, 12, "cut")])
+def test_host_reset_outcome(words, cycles, outcome):
+    assert_ns = cycles * chip.HOST_PERIOD_NS + 3.0
+    release_ns = assert_ns + 4 * chip.HOST_PERIOD_NS
+    assert chip.host_reset_outcome(words, assert_ns, release_ns) == outcome
+
+
+def test_minimum_host_reset_drops_every_taken_one_word_response():
+    for tenth in range(50, 101):
+        assert_ns = tenth * chip.HOST_PERIOD_NS / 10
+        assert chip.host_reset_outcome(1, assert_ns, assert_ns + 4 * chip.HOST_PERIOD_NS) == "dropped"
