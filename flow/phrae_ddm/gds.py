@@ -76,39 +76,49 @@ if undrawn:
 log(f"{len(used)} kinds of via in the wiring")
 
 
-def flat_shapes(cell):
+def drawn(cell):
     owner = cell.layout()
     shapes = {}
     for index in owner.layer_indexes():
-        region = db.Region(cell.begin_shapes_rec(index))
-        if not region.is_empty():
+        if not cell.shapes(index).is_empty():
             info = owner.get_info(index)
-            shapes[(info.layer, info.datatype)] = region
-    return shapes
+            texts = sorted((text.string, text.x, text.y) for text in db.Texts(cell.shapes(index)).each())
+            shapes[(info.layer, info.datatype)] = (db.Region(cell.shapes(index)), texts)
+    instances = sorted((instance.cell.name, str(instance.cplx_trans), instance.na, instance.nb, str(instance.a), str(instance.b))
+                       for instance in cell.each_inst())
+    return shapes, instances
 
 
 def same_layout(first, second):
-    one = flat_shapes(first)
-    other = flat_shapes(second)
-    return one.keys() == other.keys() and all((one[key] ^ other[key]).is_empty() for key in one)
+    one, one_instances = drawn(first)
+    other, other_instances = drawn(second)
+    return (one.keys() == other.keys() and one_instances == other_instances
+            and all(one[key][1] == other[key][1] and (one[key][0] ^ other[key][0]).is_empty() for key in one))
 
 
-# A cell already drawn keeps its layout, and a later file's copy of it (the
-# partition's standard cells) only supplies the references. Vias of the same
-# name from the partition's DEF must therefore be drawn the same.
+# A cell already drawn keeps its layout, and a later file's copy of it only
+# supplies the references. Such copies are the partition's standard cells, the
+# vias of its DEF and the cells that its SRAM shares with the chip's. Each must
+# match the kept cell in its own shapes, texts and child instances, and the
+# children are compared by name in turn.
 merge = db.LoadLayoutOptions()
 merge.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
 for path in args.gds:
     source = db.Layout()
     source.read(path)
+    shared = 0
+    differ = []
     for cell in source.each_cell():
         mine = layout.cell(cell.name)
-        if cell.name.startswith("VIA_") and mine is not None and not mine.ghost_cell:
+        if mine is not None and not mine.ghost_cell:
+            shared += 1
             if not same_layout(mine, cell):
-                fail(f"via {cell.name} in {path} differs from the one in {args.def_file}")
+                differ.append(cell.name)
+    if differ:
+        fail(f"{len(differ)} cells in {path} differ from those of the same name read before: {' '.join(sorted(differ)[:10])}")
     source = None
     layout.read(path, merge)
-    log(f"read {path}")
+    log(f"read {path}, {shared} cells the same as before")
 
 # the top's tree alone, without the libraries' unused cells
 result = db.Layout()
