@@ -10,13 +10,14 @@ THREADS ?= 4
 export NUM_CORES := $(THREADS)
 
 .PHONY: check cases model-test bench-band bench-chip bench-bank-pipeline bench-band-unit early-chip-synth signoff clean \
-  ddm_band-utilization phrae_ddm-floorplan-check ir-sum
+  ddm_band-utilization phrae_ddm-floorplan-check ir-sum handoff
 
 include flow/ddm_band/rules.mk
 include flow/phrae_ddm/rules.mk
 include flow/phrae_ddm/gds.mk
 include tb/sims.mk
 include flow/phrae_ddm/scripts.mk
+include flow/handoff.mk
 
 cases:
 	$(PYTHON) -m model.generate_cases
@@ -94,7 +95,7 @@ ir-sum:
 # if any did.
 SIGNOFF_SCRIPTS := fourstate scan-shift-band scan-shift-chip phrae_ddm-timing ddm_band-utilization \
   phrae_ddm-floorplan-check ir-sum
-signoff: ddm_band-views phrae_ddm-gds
+signoff: ddm_band-views phrae_ddm-gds handoff
 	@status=0; \
 	signoff run signoff/ddm_band.toml || status=1; \
 	signoff run signoff/phrae_ddm.toml || status=1; \
