@@ -93,12 +93,14 @@ ir-sum:
 # Every level from its sources to GDS, sign-off on each, then the project's own
 # checks. Each step runs even after another has failed, and the target fails
 # if any did.
-SIGNOFF_SCRIPTS := fourstate scan-shift-band scan-shift-chip phrae_ddm-timing ddm_band-utilization \
+SIGNOFF_SCRIPTS := handoff fourstate scan-shift-band scan-shift-chip phrae_ddm-timing ddm_band-utilization \
   phrae_ddm-floorplan-check ir-sum
-signoff: ddm_band-views phrae_ddm-gds handoff
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
+SIGNOFF_FLAGS ?=
+signoff: ddm_band-views phrae_ddm-gds
 	@status=0; \
-	signoff run signoff/ddm_band.toml || status=1; \
-	signoff run signoff/phrae_ddm.toml || status=1; \
+	signoff run signoff/ddm_band.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/phrae_ddm.toml $(SIGNOFF_FLAGS) || status=1; \
 	for target in $(SIGNOFF_SCRIPTS); do \
 	  $(MAKE) --no-print-directory $$target || { echo "make signoff: $$target failed"; status=1; }; \
 	done; \
