@@ -379,7 +379,11 @@ expected maps into ``tests/cases/``. The self-checking testbench drives the
 chip from its pins: both lanes, the host link and the resets. It compares every
 map cell that it reads with the model. The partitions are tested where they
 stand, through the chip's testbench. A bank-level testbench covers the
-forwarding of the read-modify-write pipeline.
+forwarding of the read-modify-write pipeline and the arbiters' round-robin
+order. What the pins cannot reach is tested in unit benches: a partition
+testbench with the top's receive register covers the 32-bit result saturation,
+the drain stall and the skid buffer, and a counter testbench takes
+``LANE_DROPS`` and the ramp counters to their limit of 65,535.
 
 The throughput figure is ``map_cycles``, the largest over bands and intervals
 of the cycles from an interval's first accumulate to the last accumulate of its
