@@ -7,7 +7,7 @@ if {![file isfile $source_odb]} {
 }
 read_db $source_odb
 read_sdc $::env(PHRAE_DDM_SDC)
-source $platform/setRC.tcl
+source $::env(PHRAE_DDM_FLOW)/wire_rc.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -169,7 +169,7 @@ proc new_net {name} {
   return [odb::dbNet_create [ord::get_db_block] $name]
 }
 
-# A stage list is a sequence of pair, taper, large, dly3 and dly1. A pair is
+# A stage list is a sequence of trim, pair, taper, large, dly3 and dly1. A pair is
 # a nand4 and a nor4 with their side inputs tied: its rising edge passes both
 # stacked transistor chains, its falling edge neither, so it adds rise-to-fall
 # skew that cancels the pad's slower falling arc. A large stage is two inv_16.
@@ -218,6 +218,12 @@ proc build_stages {prefix from to stages} {
         [$cell findITerm X] connect $out
         lappend cells $cell
       }
+      trim {
+        set cell [new_cell sg13g2_buf_1 ${prefix}_$index]
+        [$cell findITerm A] connect $net
+        [$cell findITerm X] connect $out
+        lappend cells $cell
+      }
       dly3 - dly1 {
         set cell [new_cell sg13g2_dlygate4sd[string index $stage 3]_1 ${prefix}_$index]
         [$cell findITerm A] connect $net
@@ -258,7 +264,7 @@ proc lane_pads {lane} {
   return $pads
 }
 
-proc build_lane {lane main extra} {
+proc build_lane {lane main extra {trims {0 0 1 0 2 0 3 0}}} {
   global cursor
   set mux [[ord::get_db_block] findInst u_lane${lane}_clock_mux.u_cell]
   lassign [$mux getLocation] x y
@@ -266,7 +272,8 @@ proc build_lane {lane main extra} {
   set cells {}
   foreach pad [lane_pads $lane] pin {0 1 2 3} {
     set chain [trace_pin $pad]
-    lappend cells {*}[build_pin $chain u_front.u_lane$lane.u_capture.pin$pin $main $extra]
+    set stages [concat [repeat [dict get $trims $pin] trim] $main]
+    lappend cells {*}[build_pin $chain u_front.u_lane$lane.u_capture.pin$pin $stages $extra]
   }
   return $cells
 }
@@ -291,6 +298,48 @@ proc lane_slack {lane edge} {
   }
   return [list $setup $hold]
 }
+
+# setup slack at slow of each pin's flop of one edge, in pin order
+proc pin_slacks {lane edge} {
+  estimate_parasitics -placement
+  set slacks {}
+  foreach pad [lane_pads $lane] {
+    set flop [dict get [trace_pin $pad] ${edge}_flop]
+    set pin [get_pins -of_objects [get_cells [$flop getName]] -filter "lib_pin_name == D"]
+    set end [lindex [find_timing_paths -to $pin -path_delay max -corner slow] 0]
+    if {$end eq "" || ![$end is_check]} { stop "no setup check at [$flop getName]" }
+    lappend slacks [expr {[$end slack] * 1e9}]
+  }
+  return $slacks
+}
+
+# The four pins of a lane come from pads at different distances, and on the
+# fourth routed chip lane 0's data arrivals spread by 0.24 ns over its rising
+# edge flops and 0.42 ns over its falling edge ones, in pad order. Each pin
+# whose flops both have a step of setup slack over the lane's worst gets one
+# more sg13g2_buf_1 ahead of its chain, until none has.
+proc trim_lane {lane main extra} {
+  set trims {0 0 1 0 2 0 3 0}
+  for {set round 1} {$round <= 8} {incr round} {
+    build_lane $lane $main $extra $trims
+    set rise [pin_slacks $lane rise]
+    set fall [pin_slacks $lane fall]
+    set rise_worst [tcl::mathfunc::min {*}$rise]
+    set fall_worst [tcl::mathfunc::min {*}$fall]
+    puts [format "lane %d trim round %d: %s, rise slack %s, fall slack %s" $lane $round $trims \
+      [lmap value $rise {format %.3f $value}] [lmap value $fall {format %.3f $value}]]
+    set added 0
+    foreach pin {0 1 2 3} rise_slack $rise fall_slack $fall {
+      if {min($rise_slack - $rise_worst, $fall_slack - $fall_worst) >= $::lane_trim_step} {
+        dict incr trims $pin
+        incr added
+      }
+    }
+    if {!$added} break
+  }
+  return $trims
+}
+set lane_trim_step 0.1
 
 # A nor4 driving an inv_16 is ten times slower at slow than at fast, so a
 # buffer drives the first large inverter.
@@ -345,15 +394,16 @@ proc tune_lane {lane} {
 
 set designs {}
 foreach lane {0 1} {
-  dict set designs $lane [tune_lane $lane]
+  lassign [tune_lane $lane] main extra
+  dict set designs $lane [list $main $extra [trim_lane $lane $main $extra]]
 }
 
 # final build, legalized and fixed like the rest of the group
 set new_cells {}
 dict for {lane design} $designs {
-  lassign $design main extra
-  lappend new_cells {*}[build_lane $lane $main $extra]
-  puts "lane $lane design: tap after [llength $main] stages ($main), falling-edge flop after $extra"
+  lassign $design main extra trims
+  lappend new_cells {*}[build_lane $lane $main $extra $trims]
+  puts "lane $lane design: tap after [llength $main] stages ($main), falling-edge flop after $extra, trims $trims"
 }
 # the chains keep their order and the cells around them make room
 foreach inst $new_cells {

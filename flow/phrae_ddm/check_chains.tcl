@@ -158,6 +158,10 @@ for {set chain 0} {$chain < 8} {incr chain} {
   set from {}
   dict for {iterm -} [exit_pins "scan_out\[$chain\]"] {
     set driver [driver_of [$iterm getNet]]
+    # repair buffers may stand between the partition's pin and the gate
+    while {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
+      set driver [driver_of [[[$driver getInst] findITerm A] getNet]]
+    }
     if {$driver ne "NULL" && [[[$driver getInst] getMaster] isBlock]} { lappend from [$driver getInst] }
   }
   check {[llength $into] == 1 && [llength $from] == 1 && $into eq $from} \

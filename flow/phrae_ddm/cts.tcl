@@ -1,7 +1,7 @@
 source $::env(PHRAE_DDM_FLOW)/read.tcl
 read_db $build/3_2_scan.odb
 read_sdc $::env(PHRAE_DDM_SDC)
-source $platform/setRC.tcl
+source $::env(PHRAE_DDM_FLOW)/wire_rc.tcl
 set block [ord::get_db_block]
 
 # Clock nets route on Metal4 and Metal5 only, at about a quarter of the
@@ -154,6 +154,10 @@ foreach iterm $partition_loads {
   $iterm connect $net
 }
 utl::report "core clock trunk: $trunk_buffers buffers, [dict size $regions] regions"
+
+# Clock buffers may stand in the partition channels, other cells not.
+source $::env(PHRAE_DDM_FLOW)/channels.tcl
+soften_channels $block
 detailed_placement -max_displacement {1000 1000}
 estimate_parasitics -placement
 
@@ -298,6 +302,7 @@ foreach net [$block getNets] {
 utl::report "core clock tree: $split_nets nets over fanout 8 split with $split_buffers buffers"
 
 # tree buffers that land on a macro may need a long way to the nearest row
+clear_channels $block
 detailed_placement -max_displacement {1500 1500}
 foreach inst $capture_flops {
   $inst setDoNotTouch 1
@@ -411,20 +416,28 @@ for {set pass 1} {$pass <= 10} {incr pass} {
   if {!$::balance_inserted} break
   estimate_parasitics -placement
 }
-detailed_placement
+clear_channels $block
+detailed_placement -max_displacement {1500 1500}
 estimate_parasitics -placement
 set stage 4_1_tree
 source $::env(PHRAE_DDM_FLOW)/report.tcl
 
 # Repair leaves the lane capture, a fixed group, and the link outputs, timed
-# against the forwarded clock, to their own reports, as at placement.
+# against the forwarded clock, to their own reports, as at placement. Hold is
+# repaired in func and again under shift's case analysis.
 set lanes [get_ports {adc_data0[*] adc_data1[*]}]
 set link_outputs [get_ports {host_tx_data[*]}]
 set_false_path -from $lanes
 set_false_path -to $link_outputs
 repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin 0.1
-detailed_placement
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+repair_timing -hold -hold_margin 0.1
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+clear_channels $block
+detailed_placement -max_displacement {1500 1500}
 unset_path_exceptions -from $lanes
 unset_path_exceptions -to $link_outputs
 check_placement -verbose

@@ -2,7 +2,7 @@ source $::env(PHRAE_DDM_FLOW)/read.tcl
 read_db $build/5_1_grt.odb
 set ::clock_tree_built 1
 read_sdc $::env(PHRAE_DDM_SDC)
-source $platform/setRC.tcl
+source $::env(PHRAE_DDM_FLOW)/wire_rc.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 

@@ -4,7 +4,7 @@ source $::env(FLOW_HOME)/scripts/util.tcl
 read_db $build/5_3_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(PHRAE_DDM_SDC)
-source $platform/setRC.tcl
+source $::env(PHRAE_DDM_FLOW)/wire_rc.tcl
 set_propagated_clock [all_clocks]
 global_connect
 check_placement -verbose

@@ -9,7 +9,7 @@ read_lef $views/ddm_band.lef
 read_verilog $build/1_synth.v
 link_design phrae_ddm
 read_sdc $::env(PHRAE_DDM_SDC)
-source $platform/setRC.tcl
+source $::env(PHRAE_DDM_FLOW)/wire_rc.tcl
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -120,11 +120,12 @@ foreach name $banks k {0 1 2 3 4 5 6 7} {
 # rows stop 10 um short of every macro
 cut_rows -halo_width_x 10 -halo_width_y 10
 
-# the channels between partitions carry wires and repeaters only
+# The channels between partitions carry wires and repeaters only. A soft
+# blockage left 26 flops, 12 tie cells and 3 clock gates in them on the fourth
+# routed chip, so the blockage is hard through placement (flow/phrae_ddm/channels.tcl).
 foreach x [lrange $band_x 1 end] {
   set channel_box [list [expr {$x - $channel}] $band_y $x [expr {$band_y + $band_height}]]
-  set blockage [odb::dbBlockage_create $block {*}[lmap v $channel_box {ord::microns_to_dbu $v}]]
-  $blockage setSoft
+  odb::dbBlockage_create $block {*}[lmap v $channel_box {ord::microns_to_dbu $v}]
 }
 
 # Lane capture: the flops that a lane's data pads reach, with the delay chains

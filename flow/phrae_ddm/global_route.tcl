@@ -2,7 +2,7 @@ source $::env(PHRAE_DDM_FLOW)/read.tcl
 read_db $build/4_2_lane.odb
 set ::clock_tree_built 1
 read_sdc $::env(PHRAE_DDM_SDC)
-source $platform/setRC.tcl
+source $::env(PHRAE_DDM_FLOW)/wire_rc.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -69,6 +69,8 @@ foreach partition [$block getInsts] {
 }
 utl::report "partition edges: $diodes antenna diodes"
 global_connect
+source $::env(PHRAE_DDM_FLOW)/channels.tcl
+clear_channels $block
 detailed_placement
 check_placement -verbose
 
@@ -108,10 +110,18 @@ set_false_path -to $link_outputs
 repair_design -slew_margin 30 -cap_margin 40
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin 0.1
+# Shift's case analysis puts the synchronizers' paths on one clock; their hold
+# missed by up to 0.355 ns on the fourth routed chip when only func was repaired.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+repair_timing -hold -hold_margin 0.1
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
 unset_path_exceptions -from $lanes
 unset_path_exceptions -to $link_outputs
 global_route -start_incremental
 # repair buffers on long wires may land over a partition or a bank, far from a row
+clear_channels $block
 detailed_placement -max_displacement {1500 1500}
 global_route -end_incremental -congestion_report_file $build/reports/5_1_grt_congestion_repair.rpt -allow_congestion
 

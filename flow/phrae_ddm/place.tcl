@@ -1,7 +1,7 @@
 source $::env(PHRAE_DDM_FLOW)/read.tcl
 read_db $build/2_2_pdn.odb
 read_sdc $::env(PHRAE_DDM_SDC)
-source $platform/setRC.tcl
+source $::env(PHRAE_DDM_FLOW)/wire_rc.tcl
 
 # Each port net joins a pad to the board, whose driver and load the pad sees
 # directly: no buffer goes there.
@@ -49,12 +49,14 @@ set link_outputs [get_ports {host_tx_data[*]}]
 set_false_path -from $lanes
 set_false_path -to $link_outputs
 repair_timing -setup -setup_margin 0.1 -skip_pin_swap
-detailed_placement
+# Repair buffers on long wires can land over a partition, up to 820 um from a
+# free row now that the channels are blocked.
+detailed_placement -max_displacement {1500 1500}
 
 # legalizing moves cells off their ideal spots: one more round on the legal placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.1 -skip_pin_swap
-detailed_placement
+detailed_placement -max_displacement {1500 1500}
 unset_path_exceptions -from $lanes
 unset_path_exceptions -to $link_outputs
 optimize_mirroring

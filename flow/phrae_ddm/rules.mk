@@ -10,6 +10,8 @@ PHRAE_DDM_ROUTE_THREADS := 8
 # the repair had reckoned, in two trials with 0.1 and 0.05 (runs/chip_eco_1.rst)
 PHRAE_DDM_ECO_SETUP_MARGIN ?= 0.2
 PHRAE_DDM_ECO_HOLD_MARGIN ?= 0.1
+# repair passes, each with its own routing and extraction
+PHRAE_DDM_ECO_PASSES ?= 3
 
 # mean insertion of the partition's own tree at the slow corner, from its final report
 PHRAE_DDM_BAND_LATENCY ?= 1.95
@@ -56,7 +58,7 @@ $(PHRAE_DDM_BUILD)/stamps/$(1): $(2) phrae_ddm-force
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-PHRAE_DDM_READ := $(PHRAE_DDM_FLOW)/read.tcl
+PHRAE_DDM_READ := $(addprefix $(PHRAE_DDM_FLOW)/,read.tcl wire_rc.tcl channels.tcl)
 
 $(eval $(call phrae_ddm_stamp,synth,,$(PHRAE_DDM_RTL) $(PHRAE_DDM_FLOW)/config.mk $(PHRAE_DDM_FLOW)/synth_canonicalize.tcl,$(PHRAE_DDM_RTL)))
 $(eval $(call phrae_ddm_stamp,views,,$(PHRAE_DDM_BAND_ODB) $(PHRAE_DDM_BAND_SDC) $(PHRAE_DDM_FLOW)/views.tcl $(wildcard $(PHRAE_DDM_BAND_ROUTED_VIEWS)/ddm_band*),$(PHRAE_DDM_BAND_ODB)))
@@ -67,7 +69,7 @@ $(eval $(call phrae_ddm_stamp,cts,$(PHRAE_DDM_BUILD)/3_2_scan.odb $(PHRAE_DDM_BU
 $(eval $(call phrae_ddm_stamp,lane,$(PHRAE_DDM_BUILD)/4_cts.odb,$(PHRAE_DDM_READ) $(PHRAE_DDM_SDC) flow/lane_capture/design_2.tcl flow/lane_capture/design_3.tcl))
 $(eval $(call phrae_ddm_stamp,grt,$(PHRAE_DDM_BUILD)/4_2_lane.odb,$(PHRAE_DDM_READ) $(PHRAE_DDM_SDC) $(addprefix $(PHRAE_DDM_FLOW)/,global_route.tcl report.tcl)))
 $(eval $(call phrae_ddm_stamp,route,$(PHRAE_DDM_BUILD)/5_1_grt.odb,$(PHRAE_DDM_READ) $(PHRAE_DDM_SDC) $(PHRAE_DDM_FLOW)/detail_route.tcl))
-$(eval $(call phrae_ddm_stamp,eco,$(PHRAE_DDM_BUILD)/5_2_route.odb,$(PHRAE_DDM_READ) $(PHRAE_DDM_SDC) $(addprefix $(PHRAE_DDM_FLOW)/,eco.tcl report.tcl) flow/ddm_band/extract.tcl,PHRAE_DDM_ECO_SETUP_MARGIN=$(PHRAE_DDM_ECO_SETUP_MARGIN) PHRAE_DDM_ECO_HOLD_MARGIN=$(PHRAE_DDM_ECO_HOLD_MARGIN)))
+$(eval $(call phrae_ddm_stamp,eco,$(PHRAE_DDM_BUILD)/5_2_route.odb,$(PHRAE_DDM_READ) $(PHRAE_DDM_SDC) $(addprefix $(PHRAE_DDM_FLOW)/,eco.tcl report.tcl) flow/ddm_band/extract.tcl,PHRAE_DDM_ECO_SETUP_MARGIN=$(PHRAE_DDM_ECO_SETUP_MARGIN) PHRAE_DDM_ECO_HOLD_MARGIN=$(PHRAE_DDM_ECO_HOLD_MARGIN) PHRAE_DDM_ECO_PASSES=$(PHRAE_DDM_ECO_PASSES)))
 $(eval $(call phrae_ddm_stamp,final,$(PHRAE_DDM_BUILD)/5_3_eco.odb,$(PHRAE_DDM_READ) $(PHRAE_DDM_SDC) $(addprefix $(PHRAE_DDM_FLOW)/,finish.tcl report.tcl) flow/ddm_band/extract.tcl))
 $(eval $(call phrae_ddm_stamp,place,$(PHRAE_DDM_BUILD)/2_2_pdn.odb,$(PHRAE_DDM_READ) $(PHRAE_DDM_SDC) $(addprefix $(PHRAE_DDM_FLOW)/,place.tcl report.tcl) flow/common/ties.tcl))
 
@@ -146,9 +148,9 @@ $(PHRAE_DDM_BUILD)/5_1_grt.odb: $(PHRAE_DDM_BUILD)/stamps/grt
 $(PHRAE_DDM_BUILD)/5_2_route.odb: $(PHRAE_DDM_BUILD)/stamps/route
 	$(call phrae_ddm_run,5_2_route,$(PHRAE_DDM_FLOW)/detail_route.tcl,PHRAE_DDM_ROUTE_THREADS=$(PHRAE_DDM_ROUTE_THREADS))
 
-# repair on the extracted routes, then every signal net routed again
+# repair on the extracted routes, in passes that route the changed nets again
 $(PHRAE_DDM_BUILD)/5_3_eco.odb: $(PHRAE_DDM_BUILD)/stamps/eco
-	$(call phrae_ddm_run,5_3_eco,$(PHRAE_DDM_FLOW)/eco.tcl,PHRAE_DDM_ROUTE_THREADS=$(PHRAE_DDM_ROUTE_THREADS) PHRAE_DDM_ECO_SETUP_MARGIN=$(PHRAE_DDM_ECO_SETUP_MARGIN) PHRAE_DDM_ECO_HOLD_MARGIN=$(PHRAE_DDM_ECO_HOLD_MARGIN))
+	$(call phrae_ddm_run,5_3_eco,$(PHRAE_DDM_FLOW)/eco.tcl,PHRAE_DDM_ROUTE_THREADS=$(PHRAE_DDM_ROUTE_THREADS) PHRAE_DDM_ECO_SETUP_MARGIN=$(PHRAE_DDM_ECO_SETUP_MARGIN) PHRAE_DDM_ECO_HOLD_MARGIN=$(PHRAE_DDM_ECO_HOLD_MARGIN) PHRAE_DDM_ECO_PASSES=$(PHRAE_DDM_ECO_PASSES))
 
 $(PHRAE_DDM_BUILD)/6_final.odb: $(PHRAE_DDM_BUILD)/stamps/final
 	$(call phrae_ddm_run,6_final,$(PHRAE_DDM_FLOW)/finish.tcl)

@@ -1,7 +1,7 @@
 source $::env(PHRAE_DDM_FLOW)/read.tcl
 read_db $build/3_place.odb
 read_sdc $::env(PHRAE_DDM_SDC)
-source $platform/setRC.tcl
+source $::env(PHRAE_DDM_FLOW)/wire_rc.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -393,7 +393,7 @@ foreach inst $fixed {
   $inst setDoNotTouch 1
 }
 
-detailed_placement
+detailed_placement -max_displacement {1500 1500}
 check_placement -verbose
 write_db $build/3_2_scan.odb
 

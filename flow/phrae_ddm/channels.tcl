@@ -1,0 +1,45 @@
+# The channels between partitions hold wires and repeaters only. Placement
+# keeps logic out with hard blockages; from the clock tree on they are soft,
+# so that clock and repair buffers can stand in them, and any other cell that
+# legalization or a move put there goes to the channel's nearer end, beyond
+# the partition row.
+proc is_repeater {master} {
+  if {[$master isBlock] || [$master isSequential]} { return 0 }
+  set inputs 0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    if {[$mterm getIoType] eq "INPUT"} { incr inputs }
+    if {[$mterm getIoType] eq "OUTPUT"} { incr outputs }
+  }
+  return [expr {$inputs == 1 && $outputs == 1}]
+}
+
+proc clear_channels {block} {
+  set moved 0
+  foreach blockage [$block getBlockages] {
+    set area [$blockage getBBox]
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] ni {PLACED}} continue
+      set master [$inst getMaster]
+      if {[$master isFiller] || [$master getType] eq "CORE_ANTENNACELL" || [is_repeater $master]} continue
+      set box [$inst getBBox]
+      if {[$box xMax] <= [$area xMin] || [$box xMin] >= [$area xMax] || [$box yMax] <= [$area yMin] || [$box yMin] >= [$area yMax]} continue
+      set middle [expr {([$area yMin] + [$area yMax]) / 2}]
+      if {[$box yMin] < $middle} {
+        set y [expr {[$area yMin] - [$master getHeight]}]
+      } else {
+        set y [$area yMax]
+      }
+      $inst setLocation [$box xMin] $y
+      incr moved
+    }
+  }
+  utl::report "channels: $moved cells other than repeaters moved out"
+}
+
+proc soften_channels {block} {
+  foreach blockage [$block getBlockages] {
+    $blockage setSoft
+  }
+}
