@@ -102,6 +102,42 @@ for {set pass 1} {$pass <= 8} {incr pass} {
   utl::report "clock balance pass $pass: $::clock_inserted buffers"
   if {!$::clock_inserted} break
 }
+
+# The tree builder gives the two SRAMs short branches of their own, so their
+# clock pins lead the registers (0.17 ns on the chip's extracted routes,
+# runs/chip_route_6.rst), and the chip-wide skew counts them. Each SRAM clock
+# pin gets a balancing buffer in front, a pass at a time, until it arrives
+# less than a step before the registers' mean at the slow corner. No path
+# needs the lead: the SRAM read data has the cycle to itself.
+set step [expr {$::env(BAND_CLOCK_BALANCE_STEP) * 1e-9}]
+for {set pass 1} {$pass <= 8} {incr pass} {
+  set flops {}
+  set srams {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} {
+      lappend srams [list $inst [[sta::sta_to_db_pin $pin] getMTerm] [dict get $corners slow]]
+    } else {
+      lappend flops [dict get $corners slow]
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
+  set inserted 0
+  foreach sram $srams {
+    lassign $sram inst mterm arrival
+    utl::report [format "SRAM clock pass %d: %s %.3f ns against the registers' mean %.3f ns" $pass \
+      [$inst getName] [expr {$arrival * 1e9}] [expr {$mean * 1e9}]]
+    if {$mean - $arrival < $step} continue
+    set box [[$inst findITerm [$mterm getName]] getBBox]
+    insert_buffer -buffer_cell $::env(BAND_CLOCK_BALANCE_CELL) \
+      -load_pins [get_pins [$inst getName]/[$mterm getName]] \
+      -location [list [expr {[$box xCenter] / 1000.0}] [expr {[$box yMin] / 1000.0 - 5.0}]] \
+      -buffer_name clock_sram -net_name clock_sram
+    incr inserted
+  }
+  estimate_parasitics -placement
+  if {!$inserted} break
+}
 source [file dirname [info script]]/report.tcl
 
 # setup with margin for the routes still to come, hold at every corner

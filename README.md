@@ -93,19 +93,31 @@ found, and are listed so that a later test can close them:
 - The result skid buffers at the partition edges and the partitions' drain
   stall are never exercised from the pins, since each band reaches a bank only
   with every eighth result and a bank grants within five cycles. Sign-off's
-  coverage excludes them with that reason.
+  coverage excludes them with that reason. The partition testbench
+  (`tb/band_tb.sv`, run by `make bench-band-unit`) holds `res_ready` low at
+  the partition and through a full skid buffer and checks every result, but
+  it is not one of sign-off's benches.
 - Round-robin order in the bank arbiters does not show at the pins, since no
-  request waits more than one cycle.
+  request waits more than one cycle. The bank-level testbench checks the order
+  of every grant.
 - Clock-gate enables that only save power, the reset value of a synchronizer
   stage, and the sample buffer's 16,384-sample limit are not observable within
   the bench's limits (`N_COH` at most 10,000).
-- The interface manual does not say what becomes of a response still queued
-  in the core when the host resets, so that path is not tested.
-- The partition's 32-bit result saturation, the 65,535 limit of `LANE_DROPS`
-  and of the ramp counters, and the block index at 2^32 - 1 are reachable but
-  not reached.
-- The response latency limits in the `registers` run (16 host cycles for a
-  one-word read) are the bench's own, since the interface manual gives none.
+- After a host reset shorter than the core's remaining work, the host can
+  receive the response to a request that it sent before the reset, up to about
+  840 host cycles later behind a map reply, and a map cut by a host reset is
+  still marked read. The interface manual specifies both and the `reset_host`
+  run tests them, but the link's limit of two unanswered requests does not
+  count such a request. A host that sends two longest writes right after the
+  reset while the old request still waits could lose the second; this is read
+  from the RTL and not tested.
+- The partition's 32-bit result saturation and the 65,535 limit of
+  `LANE_DROPS` and of the ramp counters are reached only in the unit benches of
+  `make bench-band-unit`, not through the chip's pins. The block index at
+  2^32 - 1 is reachable but not reached.
+- The `registers` run checks the one-word read latency against the interface
+  manual's derived 10.5 to 11.5 host cycles. Simulation has no metastability,
+  so only 10.5 is ever seen.
 - The four-state check covers the idle chip after reset only, and Icarus
   lets unknowns pass through `if` and `case`. The scan shift simulation has
   no delays, so hold across the lockup latches is left to timing.
@@ -124,10 +136,10 @@ Repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification (`spec.rst`), interface manual (`interface.rst`), design review table (`design_review.rst`) |
+| `doc/` | specification (`spec.rst`), interface manual (`interface.rst`), integration notes (`integration.rst`), design review table (`design_review.rst`) |
 | `rtl/` | SystemVerilog: `common/` wrappers, `band/` the partition, `front/` lane capture and filter bank, `link/` host link, `top/` the chip |
 | `model/` | bit-exact Python model and the generator of `tests/cases/` |
-| `tb/` | self-checking chip testbench (`phrae_ddm_tb`) and the bank-level testbench (`bank_tb`) |
+| `tb/` | self-checking chip testbench (`phrae_ddm_tb`), the bank-level testbench (`bank_tb`) and the unit benches of the partition (`band_tb`) and the lane counters (`counters_tb`) |
 | `tests/` | model unit tests and the generated cases |
 | `constraints/` | SDC for each level and mode (`func`, `shift`) |
 | `flow/` | ORFS synthesis settings and the own Tcl stages of each level |
@@ -151,7 +163,8 @@ The test command, which CI runs through `.ci/run`, is
 
     make check
 
-It runs the model's unit tests, the bank-level testbench,
+It runs the model's unit tests, the bank-level testbench, the partition and
+counter unit benches (`make bench-band-unit`),
 `signoff run --only lock,design,bench,coverage,mutants` on both levels, the
 four-state check after reset, the partition flow through placement (which
 stops on an unconstrained endpoint, a constraint that matches nothing, an
@@ -162,13 +175,21 @@ with an empty HOME took 15 minutes at commit 48b1847.
 
     make signoff
 
-rebuilds both levels from the sources to GDS, runs `signoff` whole on each,
-then the project's own checks, which cover what the command does not
+rebuilds both levels from the sources to GDS, runs `signoff` whole on each
+(`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`), builds the hand-off
+views, then runs the project's own checks, which cover what the command does not
 measure: the four-state check, the scan shift through every chain of both
 levels, flat timing across the hierarchy with the core clock's insertion and
 skew and the lane report (`flow/phrae_ddm/scripts.mk`), the partition's
 final utilization, the chip's channels, and the IR drop of both levels added
 per rail. It takes hours and runs outside CI.
+
+`make handoff` writes the views that chip integration takes into
+`build/handoff/`: GDS of the partition and of the chip (with pad ring, seal
+ring and fill), the partition's LEF and its Liberty at slow, typical and
+fast, netlists of both levels with and without supply pins, SPEF of both
+levels at each corner, and standalone SDC of both levels for `func` and
+`shift`. `doc/integration.rst` lists each view's source stage and corner.
 
 Other targets: `make cases` regenerates `tests/cases/` from the model, and
 `make ddm_band-views`, `make phrae_ddm-route` and `make phrae_ddm-gds` build
