@@ -113,6 +113,42 @@ dict for {group sinks} $groups {
   }
   puts $report [format "%-8s %7d %10.3f %10.3f %10.3f" $group [dict size $sinks] $early $late [expr {$late - $early}]]
 }
+# windows of the specification's clock budget: each kind of sink, all four
+# partitions together
+set kinds {}
+dict for {group sinks} $groups {
+  dict for {name times} $sinks {
+    set ref [get_property [[get_pins $name] instance] ref_name]
+    if {$group in $bands} {
+      set kind [expr {[string match RM_IHPSG13_* $ref] ? "partition SRAM pins" : "partition registers"}]
+    } elseif {$group eq "banks"} {
+      set kind "map bank pins"
+    } elseif {[string match u_bank* $name]} {
+      set kind "bank pipelines"
+    } elseif {[string match u_front* $name]} {
+      set kind "front end"
+    } elseif {[string match u_link* $name]} {
+      set kind "link, core side"
+    } else {
+      set kind "receive, readout, control"
+    }
+    dict set kinds $kind $name $times
+  }
+}
+puts $report "\ncore_clk windows by kind of sink"
+puts $report [format "%-28s %7s %10s %10s %10s" kind sinks early_min late_max spread]
+foreach kind {"partition registers" "partition SRAM pins" "map bank pins" "bank pipelines" "front end" \
+  "link, core side" "receive, readout, control"} {
+  if {![dict exists $kinds $kind]} {
+    puts $report [format "%-28s %7d" $kind 0]
+    continue
+  }
+  set sinks [dict get $kinds $kind]
+  set early [lindex [worst $sinks 1 1 -increasing] 0 1]
+  set late [lindex [worst $sinks 2 1 -decreasing] 0 1]
+  puts $report [format "%-28s %7d %10.3f %10.3f %10.3f" $kind [dict size $sinks] $early $late [expr {$late - $early}]]
+}
+
 dict for {group sinks} $groups {
   puts $report "\n$group, latest late arrivals"
   foreach row [worst $sinks 2 5 -decreasing] {
@@ -123,9 +159,45 @@ dict for {group sinks} $groups {
     puts $report [format "  %8.3f  %s" [lindex $row 1] [lindex $row 0]]
   }
 }
+# The trunk from the clock pad to its first fork is common to every pair of
+# sinks, so its own spread of late against early arrival is pessimism that no
+# pair of registers sees; it is removed from the skew (clock reconvergence
+# pessimism removal at that point). The walk follows single loads through
+# buffers and inverters from the pad cell's core-side pin.
+proc single_load {pin} {
+  set loads {}
+  foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
+    if {[get_property $other direction] eq "input"} { lappend loads $other }
+  }
+  return $loads
+}
+set common [get_pins u_pad_south_core_clk/p2c]
+if {[llength $common] != 1} {
+  stop "no core clock pad pin u_pad_south_core_clk/p2c"
+}
+while 1 {
+  set loads [single_load $common]
+  if {[llength $loads] != 1} break
+  set cell [get_property [get_property [lindex $loads 0] instance] ref_name]
+  if {![regexp {^sg13g2_(buf|inv)_} $cell]} break
+  set outputs [get_pins -of_objects [get_property [lindex $loads 0] instance] -filter "direction == output"]
+  if {[llength $outputs] != 1} break
+  set common $outputs
+}
+set common_early [latency $common core_clk ^ min]
+set common_late [latency $common core_clk ^ max]
+if {$common_early eq "" || $common_late eq ""} {
+  stop "no arrival from core_clk at the common point [get_full_name $common]"
+}
+set pessimism [expr {$common_late - $common_early}]
+puts $report [format "\ncommon trunk to %s: early %.3f ns, late %.3f ns, pessimism %.3f ns removed from the skew" \
+  [get_full_name $common] $common_early $common_late $pessimism]
+puts $report [format "skew before the removal: %.3f ns" [expr {$latest - $earliest}]]
+
 verdict "core_clk insertion, pad to any flop or SRAM" $latest $insertion_limit "latest at $latest_name"
-verdict "core_clk skew, chip-wide, latest late less earliest early" [expr {$latest - $earliest}] $skew_limit \
-  [format "earliest %.3f ns at %s" $earliest $earliest_name]
+verdict "core_clk skew, chip-wide, latest late less earliest early, less the common trunk's pessimism" \
+  [expr {$latest - $earliest - $pessimism}] $skew_limit \
+  [format "earliest %.3f ns at %s, %.3f ns removed at %s" $earliest $earliest_name $pessimism [get_full_name $common]]
 
 # lane clocks to the capture flops fed from each lane's data pins
 foreach lane {0 1} {

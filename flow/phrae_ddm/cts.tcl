@@ -416,6 +416,36 @@ for {set pass 1} {$pass <= 10} {incr pass} {
   if {!$::balance_inserted} break
   estimate_parasitics -placement
 }
+
+# The tree builder sizes its buffers for the slow corner's slew limit, while
+# sign-off's clock slew bar at the typical corner is 150 ps: a bank 2
+# pipeline register's clock pin had 198 ps there on runs/chip_signoff_2.rst.
+# A tree buffer whose loads see more than 0.2 ns at the slow corner, where
+# slews run about 1.5 times the typical ones, goes up a size, a pass at a time.
+set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set resized 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(clkbuf_|clock_)} [$inst getName]]} continue
+    set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+    if {$index < 0 || $index == [llength $sizes] - 1} continue
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets [[$output getNet] getName]]] {
+      if {[get_property $pin direction] ne "input"} continue
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst > 0.2} {
+      replace_cell [$inst getName] [lindex $sizes [expr {$index + 1}]]
+      incr resized
+    }
+  }
+  utl::report "core clock leaf slew pass $pass: $resized buffers sized up"
+  if {!$resized} break
+  estimate_parasitics -placement
+}
+
 clear_channels $block
 detailed_placement -max_displacement {1500 1500}
 estimate_parasitics -placement
@@ -429,6 +459,11 @@ set lanes [get_ports {adc_data0[*] adc_data1[*]}]
 set link_outputs [get_ports {host_tx_data[*]}]
 set_false_path -from $lanes
 set_false_path -to $link_outputs
+# The clock gates moved to their loads above leave their enable nets long
+# behind weak gates (a nand4_1 can drive a bank gate's enable across the
+# bank), which repair_timing can't mend on slew alone. Slew and capacitance
+# are repaired first.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin 0.1
 set_case_analysis 1 [get_ports test_mode]
