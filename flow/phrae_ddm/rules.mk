@@ -2,8 +2,9 @@ PHRAE_DDM_FLOW := flow/phrae_ddm
 PHRAE_DDM_BUILD := build/phrae_ddm
 PHRAE_DDM_RTL ?= $(sort $(wildcard rtl/common/*.sv rtl/front/*.sv rtl/link/*.sv rtl/band/*.sv rtl/top/*.sv))
 PHRAE_DDM_SDC ?= constraints/phrae_ddm/func.sdc
-PHRAE_DDM_THREADS := 4
-PHRAE_DDM_ROUTE_THREADS := 8
+# thread counts, fixed: the placer and router repeat a run exactly only at the same count
+PHRAE_DDM_THREADS := 8
+PHRAE_DDM_ROUTE_THREADS := 12
 
 # margins of the repair on the extracted routes (ns): routing again moved the
 # worst setup by up to 0.15 ns and the worst hold by up to 0.05 ns from what
