@@ -178,9 +178,9 @@ if {[llength $common] != 1} {
 while 1 {
   set loads [single_load $common]
   if {[llength $loads] != 1} break
-  set cell [get_property [get_property [lindex $loads 0] instance] ref_name]
-  if {![regexp {^sg13g2_(buf|inv)_} $cell]} break
-  set outputs [get_pins -of_objects [get_property [lindex $loads 0] instance] -filter "direction == output"]
+  set instance [[lindex $loads 0] instance]
+  if {![regexp {^sg13g2_(buf|inv)_} [get_property $instance ref_name]]} break
+  set outputs [get_pins -of_objects $instance -filter "direction == output"]
   if {[llength $outputs] != 1} break
   set common $outputs
 }

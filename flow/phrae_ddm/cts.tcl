@@ -94,6 +94,72 @@ proc trunk_chain {net x y points} {
   return $net
 }
 
+# A bank's clock gate also clocks the bank's registers beside the readout, up
+# to 1.8 mm from the bank, and the tree below the one gate then spans both
+# places: on a trial of this flow bank 2's latest register arrived 1.4 ns
+# after the gate's output, behind two wire repeaters, and set the target that
+# every other sink was balanced to. A gate whose loads fall into groups more
+# than 400 um apart along the longer side gets a copy for each further group,
+# with the same clock, enable and test enable, placed at the group's centroid;
+# the copy's clock pin then joins the trunk region where it stands. Sign-off's
+# equivalence proves clock gates as enables and allows cloned gates.
+proc load_groups {loads} {
+  if {[llength $loads] < 2} { return [list $loads] }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set gap 0
+  set cut 0
+  for {set index 1} {$index < [llength $sorted]} {incr index} {
+    set step [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+    if {$step > $gap} {
+      set gap $step
+      set cut $index
+    }
+  }
+  if {$gap <= 400000} { return [list $loads] }
+  return [concat [load_groups [lrange $sorted 0 [expr {$cut - 1}]]] [load_groups [lrange $sorted $cut end]]]
+}
+set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
+set gate_copies 0
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $gate_master} continue
+  set output [$inst findITerm GCLK]
+  if {[$output getNet] eq "NULL"} continue
+  set loads {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]] }
+  }
+  set groups [load_groups $loads]
+  if {[llength $groups] < 2} continue
+  # the group with the most loads stays on the gate
+  set groups [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $groups]
+  set number 0
+  foreach group [lrange $groups 1 end] {
+    incr number
+    set name [$inst getName]_copy$number
+    set copy [odb::dbInst_create $block $gate_master $name]
+    foreach pin {CLK GATE SCE} {
+      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block ${name}_gclk]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach load $group {
+      [lindex $load 0] disconnect
+      [lindex $load 0] connect $net
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+    $copy setLocation [expr {int($x)}] [expr {int($y)}]
+    $copy setPlacementStatus PLACED
+    incr gate_copies
+    utl::report "clock gate [$inst getName]: [llength $group] of [llength $loads] loads on $name at ([expr {$x / 1000}], [expr {$y / 1000}])"
+  }
+}
+utl::report "core clock tree: $gate_copies clock gate copies for distant load groups"
+
 # regions: a column of the south or north channel, the west or east strip
 set regions {}
 set partition_loads {}
