@@ -276,33 +276,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# A clock gate or test clock mux drives its tree's first buffer, which the tree
-# builder puts among the gate's flops. On the third routed chip bank 6's gate
-# stood away from it, so that its sg13g2_slgcp_1 drove 0.17 pF with 1.09 ns of
-# slew, and the bank's flops arrived 1.2 ns later on the extracted routes than
-# the balancing had estimated. Each gate and mux therefore goes to the centroid
-# of its output's loads, and the wire ahead of it, which a trunk or balancing
-# buffer drives, takes the distance.
-set moved_gates 0
-foreach inst $held_gates {
-  if {![regexp {^sg13g2_(slgcp|mux2)_} [[$inst getMaster] getName]]} continue
-  set output [$inst getFirstOutput]
-  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-  set points {}
-  foreach iterm [[$output getNet] getITerms] {
-    if {[$iterm isInputSignal]} { lappend points [lrange [$iterm getAvgXY] 1 2] }
-  }
-  if {![llength $points]} continue
-  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
-  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
-  lassign [$output getAvgXY] found gate_x gate_y
-  if {abs($gate_x - $x) + abs($gate_y - $y) > 30000} {
-    $inst setLocation [expr {int($x)}] [expr {int($y)}]
-    incr moved_gates
-  }
-}
-utl::report "core clock tree: $moved_gates clock gates and muxes moved to their loads"
-
 # A branch point that falls on a map bank is moved off it, and its buffer can
 # end 1 mm from the flops it drives, behind a wire that the router lengthens
 # further around the bank. Such a buffer goes to its flops' centroid.
@@ -325,6 +298,59 @@ foreach net [$block getNets] {
   }
 }
 utl::report "core clock tree: $moved buffers moved to their flops"
+
+# A clock gate or test clock mux drives its tree's first buffer, which the tree
+# builder puts among the gate's flops. On the third routed chip bank 6's gate
+# stood away from it, so that its sg13g2_slgcp_1 drove 0.17 pF with 1.09 ns of
+# slew, and the bank's flops arrived 1.2 ns later on the extracted routes than
+# the balancing had estimated. Each gate and mux therefore goes to the centroid
+# of its output's loads, and the wire ahead of it, which a trunk or balancing
+# buffer drives, takes the distance. This follows the buffers' move above: on
+# a trial the other order left bank 0's gate driving 0.16 pF (0.80 ns) to a
+# first buffer that had moved after it.
+set moved_gates 0
+set channel_buffers 0
+foreach inst $held_gates {
+  if {![regexp {^sg13g2_(slgcp|mux2)_} [[$inst getMaster] getName]]} continue
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set points {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} { lappend points [lrange [$iterm getAvgXY] 1 2] }
+  }
+  if {![llength $points]} continue
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  lassign [$output getAvgXY] found gate_x gate_y
+  # A gate may not stand in a partition channel, from which clear_channels
+  # would take it to the channel's nearer end and leave it driving the wire
+  # back (bank 0's gate drove 0.16 pF, 0.80 ns, on a trial). It goes to that
+  # end now, and a lone first buffer of its tree goes with it, so that the
+  # buffer drives the channel's wire.
+  set exit_y ""
+  foreach blockage [$block getBlockages] {
+    set area [$blockage getBBox]
+    if {$x > [$area xMin] - 5000 && $x < [$area xMax] + 5000 && $y > [$area yMin] && $y < [$area yMax]} {
+      set exit_y [expr {$y - [$area yMin] < [$area yMax] - $y ? [$area yMin] - 10000 : [$area yMax] + 10000}]
+    }
+  }
+  if {$exit_y ne ""} {
+    set y $exit_y
+    if {[llength $points] == 1} {
+      foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} {
+          [$iterm getInst] setLocation [expr {int($x)}] [expr {int($y) + 3780}]
+          incr channel_buffers
+        }
+      }
+    }
+  }
+  if {abs($gate_x - $x) + abs($gate_y - $y) > 30000} {
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    incr moved_gates
+  }
+}
+utl::report "core clock tree: $moved_gates clock gates and muxes moved to their loads, $channel_buffers first buffers with them out of the channels"
 
 # Liberty's fanout limit of 8, which the SDC repeats, binds the tree too. The
 # tree builder's first buffer of a region with a wide tree drove 32 branches

@@ -15,7 +15,7 @@ PHRAE_DDM_ECO_HOLD_MARGIN ?= 0.1
 PHRAE_DDM_ECO_PASSES ?= 3
 
 # mean insertion of the partition's own tree at the slow corner, from its final report
-PHRAE_DDM_BAND_LATENCY ?= 1.95
+PHRAE_DDM_BAND_LATENCY ?= 1.92
 # latest core clock arrival that the balancing aims at: 5.9 ns less 5% late derate
 PHRAE_DDM_CLOCK_CEILING ?= 5.6
 
