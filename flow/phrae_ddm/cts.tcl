@@ -308,6 +308,10 @@ utl::report "core clock tree: $moved buffers moved to their flops"
 # buffer drives, takes the distance. This follows the buffers' move above: on
 # a trial the other order left bank 0's gate driving 0.16 pF (0.80 ns) to a
 # first buffer that had moved after it.
+# The tree builder's first buffer below a gate can land on a partition, and
+# legalization later puts it in the nearest channel; the tree's cells are
+# therefore legalized before the gates follow them.
+detailed_placement -max_displacement {1500 1500}
 set moved_gates 0
 set channel_buffers 0
 foreach inst $held_gates {
@@ -345,6 +349,9 @@ foreach inst $held_gates {
       }
     }
   }
+  utl::report [format "clock gate %s at (%.0f, %.0f), %d loads at (%.0f, %.0f)%s" [$inst getName] \
+    [expr {$gate_x / 1000.0}] [expr {$gate_y / 1000.0}] [llength $points] [expr {$x / 1000.0}] [expr {$y / 1000.0}] \
+    [expr {$exit_y eq "" ? "" : ", out of a channel"}]]
   if {abs($gate_x - $x) + abs($gate_y - $y) > 30000} {
     $inst setLocation [expr {int($x)}] [expr {int($y)}]
     incr moved_gates
