@@ -240,3 +240,25 @@ area without macros.
      - 0
      - as chip_route_6
      - chip_signoff_2.rst
+   * - band_route_4
+     - ddm_band
+     - bee9e2f
+     - GDS, extracted, views
+     - +0.177
+     - 0
+     - +0.060
+     - 0
+     - 0 (router)
+     - 31,931 placed cells, 630,225 um2
+     - band_route_4.rst
+   * - band_signoff_3
+     - ddm_band
+     - 22f9ff3
+     - whole sign-off run
+     - +0.177
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - as band_route_4
+     - band_signoff_3.rst
