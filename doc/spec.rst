@@ -243,6 +243,50 @@ the 1.5 ns that is not shared on each side is 0.15 ns, which fits the 0.2 ns
 allowed. At the 5.9 ns limit with only 0.4 ns common the same rule would take
 0.55 ns.
 
+Core clock arrival windows
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every sink of ``core_clk`` at both levels belongs to one of the groups
+below, and each group's arrivals at the slow corner, from the clock pad's
+own pin, early with the 5% early derate and late with the late one, must lie
+in its window. All windows lie inside one span of 0.8 ns, less the
+pessimism of the trunk that every sink shares (the pad cell and the first
+trunk buffer, about 0.06 ns), which no pair of sinks sees. The chip's tree
+balances every branch to one target ``T``: the latest nominal arrival after
+the tree is built, which is a partition's registers (their port's arrival
+plus the partition's own mean insertion of 1.92 ns). A branch gets balancing
+buffers in steps of 0.12 ns, so that every top sink's nominal arrival lies
+between ``T - 0.12`` and about ``T + 0.1`` ns. The windows follow from a
+target near 3.8 ns and a common trunk of 0.6 ns; the derates then widen each
+window by 5% of the part that is not common on each side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sink group
+     - Nominal arrival
+     - Window, slow, with OCV
+   * - partition registers
+     - ``T - 0.2`` to ``T`` (the partition's own spread, 0.18 ns)
+     - 3.45 to 3.96 ns
+   * - partition SRAM clock pins
+     - within a step of the partition registers' mean; no lead
+     - 3.45 to 3.96 ns
+   * - map bank clock pins
+     - ``T - 0.12`` to ``T + 0.1``
+     - 3.53 to 4.07 ns
+   * - bank pipelines, front end, link core side, receive, readout and control
+     - ``T - 0.12`` to ``T + 0.1``
+     - 3.53 to 4.07 ns
+
+The span from 3.45 to 4.07 ns is 0.62 ns, or 0.56 ns less the common
+pessimism. No path needs an SRAM clock to lead its registers: the partition's
+SRAM read data has the whole cycle to its registers, so the partition's
+tree delays each SRAM pin to its registers' mean. The clock report
+(``scripts/clock_report.tcl``) measures each group's early and late arrival
+on the final extracted routes and gives the chip-wide skew as the latest late
+arrival less the earliest early one, less the common pessimism.
+
 Host link timing
 ----------------
 
@@ -301,7 +345,12 @@ The core clock runs from its south pad through a trunk of ``sg13g2_buf_16``,
 one every 1,100 um, into the south channel, up the partition channel nearest
 the pad, and along the south and north channels to a hub in each of ten
 regions (four columns in each channel and the west and east strips). Each
-partition's clock pin has a chain of its own. The tree builder works only
+partition's clock pin has a chain of its own. A clock gate whose loads lie in
+groups more than 400 um apart, as a bank's gate does for the bank's
+registers beside the readout, gets a copy with the same clock, enable and
+test enable at each further group, fed from the trunk region where the copy
+stands; the tree builder would otherwise build one tree across both places.
+The tree builder works only
 below the hubs, the clock gates and the test clock muxes. Clock nets are
 estimated and routed on Metal4 and Metal5, because a tree balanced on one wire
 and routed on another is not balanced: the first routed chip, estimated with
@@ -310,9 +359,14 @@ by 2.8 ns. A builder buffer whose flops lie together but far from it, which
 happens where its branch point falls on a map bank, is moved to its flops.
 The drivers of the listed nets are held in place while the tree builder runs,
 since it otherwise copies a clock gate whose flops lie far apart and leaves
-the copy's flops without a tree. Each clock gate and test clock mux is then
-moved to the first buffers of its own tree, so that the weak gate drives a
-short wire and the trunk's buffers drive the long one. Liberty's fanout limit of 8 holds in the
+the copy's flops without a tree. The tree's cells are then legalized, and
+each clock gate and test clock mux is moved to the first buffers of its own
+tree, so that the weak gate drives a short wire and the trunk's buffers drive
+the long one. A gate whose first buffer stands in a partition channel goes
+to the channel's nearer end with that buffer, since only repeaters may stand
+in a channel. A tree buffer whose loads see more than 0.2 ns of slew at the
+slow corner is sized up, for the 150 ps clock slew bar at the typical
+corner. Liberty's fanout limit of 8 holds in the
 tree too: a net that the tree builder leaves with more loads is split into
 groups of eight, each behind an ``sg13g2_buf_8``.
 
