@@ -1,7 +1,7 @@
 source $::env(PHRAE_DDM_FLOW)/read.tcl
 set ::env(REPORTS_DIR) $build/reports
 source $::env(FLOW_HOME)/scripts/util.tcl
-read_db $build/5_3_eco.odb
+read_db $build/5_4_connect.odb
 set ::clock_tree_built 1
 read_sdc $::env(PHRAE_DDM_SDC)
 source $::env(PHRAE_DDM_FLOW)/wire_rc.tcl

@@ -71,7 +71,8 @@ $(eval $(call phrae_ddm_stamp,lane,$(PHRAE_DDM_BUILD)/4_cts.odb,$(PHRAE_DDM_READ
 $(eval $(call phrae_ddm_stamp,grt,$(PHRAE_DDM_BUILD)/4_2_lane.odb,$(PHRAE_DDM_READ) $(PHRAE_DDM_SDC) $(addprefix $(PHRAE_DDM_FLOW)/,global_route.tcl report.tcl)))
 $(eval $(call phrae_ddm_stamp,route,$(PHRAE_DDM_BUILD)/5_1_grt.odb,$(PHRAE_DDM_READ) $(PHRAE_DDM_SDC) $(PHRAE_DDM_FLOW)/detail_route.tcl))
 $(eval $(call phrae_ddm_stamp,eco,$(PHRAE_DDM_BUILD)/5_2_route.odb,$(PHRAE_DDM_READ) $(PHRAE_DDM_SDC) $(addprefix $(PHRAE_DDM_FLOW)/,eco.tcl report.tcl) flow/ddm_band/extract.tcl $(PHRAE_DDM_FLOW)/extract.tcl,PHRAE_DDM_ECO_SETUP_MARGIN=$(PHRAE_DDM_ECO_SETUP_MARGIN) PHRAE_DDM_ECO_HOLD_MARGIN=$(PHRAE_DDM_ECO_HOLD_MARGIN) PHRAE_DDM_ECO_PASSES=$(PHRAE_DDM_ECO_PASSES)))
-$(eval $(call phrae_ddm_stamp,final,$(PHRAE_DDM_BUILD)/5_3_eco.odb,$(PHRAE_DDM_READ) $(PHRAE_DDM_SDC) $(addprefix $(PHRAE_DDM_FLOW)/,finish.tcl report.tcl) flow/ddm_band/extract.tcl))
+$(eval $(call phrae_ddm_stamp,connect,$(PHRAE_DDM_BUILD)/5_3_eco.odb,$(PHRAE_DDM_READ) $(PHRAE_DDM_SDC) $(PHRAE_DDM_FLOW)/connect.tcl flow/ddm_band/extract.tcl $(PHRAE_DDM_FLOW)/extract.tcl))
+$(eval $(call phrae_ddm_stamp,final,$(PHRAE_DDM_BUILD)/5_4_connect.odb,$(PHRAE_DDM_READ) $(PHRAE_DDM_SDC) $(addprefix $(PHRAE_DDM_FLOW)/,finish.tcl report.tcl) flow/ddm_band/extract.tcl))
 $(eval $(call phrae_ddm_stamp,place,$(PHRAE_DDM_BUILD)/2_2_pdn.odb,$(PHRAE_DDM_READ) $(PHRAE_DDM_SDC) $(addprefix $(PHRAE_DDM_FLOW)/,place.tcl report.tcl) flow/common/ties.tcl))
 
 .PHONY: phrae_ddm-synth phrae_ddm-views phrae_ddm-floorplan phrae_ddm-place phrae_ddm-scan phrae_ddm-cts phrae_ddm-grt phrae_ddm-route phrae_ddm-early phrae_ddm-force
@@ -152,6 +153,10 @@ $(PHRAE_DDM_BUILD)/5_2_route.odb: $(PHRAE_DDM_BUILD)/stamps/route
 # repair on the extracted routes, in passes that route the changed nets again
 $(PHRAE_DDM_BUILD)/5_3_eco.odb: $(PHRAE_DDM_BUILD)/stamps/eco
 	$(call phrae_ddm_run,5_3_eco,$(PHRAE_DDM_FLOW)/eco.tcl,PHRAE_DDM_ROUTE_THREADS=$(PHRAE_DDM_ROUTE_THREADS) PHRAE_DDM_ECO_SETUP_MARGIN=$(PHRAE_DDM_ECO_SETUP_MARGIN) PHRAE_DDM_ECO_HOLD_MARGIN=$(PHRAE_DDM_ECO_HOLD_MARGIN) PHRAE_DDM_ECO_PASSES=$(PHRAE_DDM_ECO_PASSES))
+
+# pins that the repair's reroute left open, found on the extraction and routed again
+$(PHRAE_DDM_BUILD)/5_4_connect.odb: $(PHRAE_DDM_BUILD)/stamps/connect
+	$(call phrae_ddm_run,5_4_connect,$(PHRAE_DDM_FLOW)/connect.tcl,PHRAE_DDM_ROUTE_THREADS=$(PHRAE_DDM_ROUTE_THREADS))
 
 $(PHRAE_DDM_BUILD)/6_final.odb: $(PHRAE_DDM_BUILD)/stamps/final
 	$(call phrae_ddm_run,6_final,$(PHRAE_DDM_FLOW)/finish.tcl)
