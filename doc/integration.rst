@@ -11,8 +11,8 @@ under "Known misses" below.
 Pad ring
 --------
 
-The die of the fourth routed pass is 5,581 um by 3,271 um
-(``runs/chip_signoff_2.rst``, die area in ``runs/signoff.csv``). The pad rows
+The die of the fifth routed pass is 5,675 um by 3,305 um, 18,755,875 um2
+(``runs/chip_route_7.rst``). The pad rows
 stand 140 um inside the die edge, behind the 70 um seal ring and the 70 um
 bond pads. Every pad cell has a ``bondpad_70x70`` outside it, the four corners
 take ``sg13g2_Corner`` and the gaps are closed with ``sg13g2_Filler*`` cells.
@@ -218,9 +218,9 @@ both pins at 1 and ``core_clk`` at 40 ns (25 MHz). Capture with ``scan_en``
 at 0 in test mode is not a signed-off mode.
 
 Every flop is a scan flop. There are ten chains. Chain lengths are counted in
-the chain list of the database of ``runs/chip_route_6.rst`` and, for the
+the chain list of the database of ``runs/chip_route_7.rst`` and, for the
 partition, in the scan stage log of the partition of
-``runs/band_signoff_1.rst``, which that chip carries.
+``runs/band_route_4.rst``, which that chip carries.
 
 .. list-table::
    :header-rows: 1
@@ -258,14 +258,40 @@ period. The tester holds ``adc_data*`` and
 ``host_rx_data`` steady while the chains shift. ``host_tx_clk`` and
 ``host_tx_data`` toggle with the shifted data and are not read. The scan
 shift simulation (``make scan-shift-chip``) returned every pattern on all ten
-chains of the database of ``runs/chip_route_6.rst``.
+chains of the database of ``runs/chip_route_7.rst``.
 
 Lane data window
 ----------------
 
-.. placeholder for the lane report's figures
+The lane report (``make phrae_ddm-lane-report``, in
+``build/phrae_ddm/timing/lane_report.rst``) gives, for each lane, the data
+window at the pads that the capture needs: the digitizer's 4.4 ns less the
+lane's worst setup and hold slack. On the final extraction of
+``runs/chip_route_7.rst``:
 
-The lane window is given by the lane report.
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Slow corner
+     - Fast corner
+     - Across both corners
+   * - 0
+     - 2.325 ns (setup -0.984 ns, hold +3.059 ns)
+     - 1.331 ns (setup +3.401 ns, hold -0.332 ns)
+     - 5.716 ns
+   * - 1
+     - 2.316 ns (setup -0.837 ns, hold +2.921 ns)
+     - 1.287 ns (setup +3.551 ns, hold -0.438 ns)
+     - 5.675 ns
+
+Each corner alone fits in the 4.4 ns that the digitizer keeps stable, but no
+one chip meets both: the window that the capture needs over process and
+temperature is 5.7 ns: lane 0 needs its data stable 0.984 ns before the
+digitizer's window starts and 0.332 ns after it ends, lane 1 0.837 and
+0.438 ns. With the digitizer as specified the capture misses (design review
+R1). Per-lane skew is 0.259 and
+0.244 ns at slow and 0.137 and 0.123 ns at fast, within 0.4 ns.
 
 Host link
 ---------
@@ -422,10 +448,10 @@ the target.
 Known misses
 ------------
 
-The chip's last whole sign-off run ended SIGNOFF FAIL on the fourth routed
-pass (``runs/chip_signoff_2.rst``), open on slack, antenna, electrical and
-clocks. The repair stage on the extracted routes (``runs/chip_eco_1.rst``)
-has not had a sign-off run. Every miss stands in ``signoff/pending``.
+The partition is signed off (``runs/band_signoff_3.rst``, SIGNOFF PASS). The
+chip is not: its fifth routed pass (``runs/chip_route_7.rst``) has had a
+partial sign-off run without drc (``runs/chip_signoff_3.rst``), and no whole
+run. Every miss stands in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -434,59 +460,31 @@ has not had a sign-off run. Every miss stands in ``signoff/pending``.
      - Figure
      - Limit
      - Run
-   * - chip setup and hold
-     - ``func`` setup -1.085 ns at slow (bank 6's read data into the
-       readout); hold -0.103 ns at typical (a scan data input of bank 3);
-       ``shift`` hold -0.355 ns at slow on the response FIFO's synchronizer
+   * - lane capture slack (design review R1)
+     - setup -0.984 and -0.837 ns at slow, hold -0.332 and -0.438 ns at fast
+       for lanes 0 and 1; a data window of 5.716 and 5.675 ns is needed
+     - no violation; 4.4 ns window
+     - ``runs/chip_route_7.rst``
+   * - chip setup, core clock
+     - ``func`` -0.118 ns at slow on 6 endpoints, bank 0's SRAM read data
+       into ``stored_read_data``
      - no violation
-     - ``runs/chip_signoff_2.rst``
-   * - chip setup and hold after the repair stage, flat
-     - core clock ``func`` setup +0.033 ns and hold +0.007 ns in the first
-       trial, -0.040 ns and -0.002 ns in the second, ``shift`` hold
-       -0.002 ns
-     - no violation
-     - ``runs/chip_eco_1.rst``
-   * - lane capture slack
-     - setup -0.967 and -0.915 ns at slow, hold -0.488 and -0.469 ns at fast
-       for lanes 0 and 1; setup -0.930 and -0.914 ns after the repair stage
-     - no violation
-     - ``runs/chip_route_6.rst``, ``runs/chip_eco_1.rst``
-   * - per-lane skew, clock minus data
-     - lane 0 0.424 ns at slow (0.391 ns after the repair stage)
-     - 0.4 ns
-     - ``runs/chip_route_6.rst``, ``runs/chip_eco_1.rst``
+     - ``runs/chip_route_7.rst``
    * - ``core_clk`` skew, chip-wide, flat
-     - 1.479 ns (1.458 ns after the repair stage), insertion 4.070 ns
+     - 1.431 ns, insertion 4.411 ns
      - 0.8 ns, insertion 5.9 ns
-     - ``runs/chip_route_6.rst``, ``runs/chip_eco_1.rst``
-   * - antenna
-     - 83 nets above the ratio, worst 1,002.8 (86 nets after the repair
-       stage)
-     - 200
-     - ``runs/chip_signoff_2.rst``, ``runs/chip_eco_1.rst``
+     - ``runs/chip_route_7.rst``
    * - slew and capacitance
-     - slew up to 3.62 ns on 34 pins, capacitance up to 409 fF on 19 pins,
-       at slow
-     - 2.51 ns, 300 fF
-     - ``runs/chip_signoff_2.rst``
+     - slew up to 4.226 ns on 61 pins at slow (the test enables of bank 1's
+       clock gates), capacitance up to 495.5 fF on 6 pins
+     - 2.507 ns, 300 fF
+     - ``runs/chip_signoff_3.rst``
    * - clock pin slew
-     - 198 ps at one bank 2 pipeline register, typical
+     - 171.8 ps on 8 pins at a bank 2 slot's registers, typical
      - 150 ps
-     - ``runs/chip_signoff_2.rst``
-   * - partition size
-     - 28,883 placed instances at ``LAGS`` = 24
-     - 17,000 planned
-     - ``runs/band_sizing.rst``
-   * - top size
-     - 38,104 placed cells of its own
-     - 15,000 planned, 30,000 ceiling
-     - ``runs/chip_place_1.rst``
-   * - partition utilization
-     - 55.3% on the final database
-     - 52%, within two points
-     - ``runs/band_signoff_1.rst``
+     - ``runs/chip_signoff_3.rst``
    * - partition channels
-     - 40.00 um wide, holding 26 flops, 12 tie cells and 3 clock gates
-       besides repeaters
-     - 40 um, repeaters only
-     - ``runs/chip_route_6.rst``
+     - one clock gate 2.25 um inside the south end of the channel between
+       ``u_band0`` and ``u_band1``
+     - repeaters only
+     - ``runs/chip_route_7.rst``

@@ -72,3 +72,13 @@ Pass 2's detailed routing had reached its fourth iteration (1,016, 100 and
 62 violations) when the machine stopped and ended the trial, so pass 2's
 figures after routing and extraction were not measured. The stage's first
 whole run is the chip's next routed pass.
+
+First whole run
+---------------
+
+The stage's first whole run is part of the fifth routed pass
+(``chip_route_7.rst``): four passes, setup from -2.940 to -0.118 ns, hold
+from -0.356 to +0.047 ns in both modes, antenna nets from 129 to 0, stopped
+at the limit of three repairs. Its reroute of pass 1 left five nets short of
+a partition's output pin with no router violation; the connection stage
+added after it found and routed them (``chip_route_7.rst``).

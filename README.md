@@ -13,57 +13,61 @@ link.
 
 ![Chip after routing](doc/images/phrae_ddm_routed.png)
 
-The routed chip (`runs/chip_route_6.rst`): four partitions in a row, map
+The routed chip (`runs/chip_route_7.rst`): four partitions in a row, map
 banks north and south of them, the lane capture and filter bank along the
 west pads, the link along the east pads and the pad ring around.
 
 Status
 ------
 
-The partition is routed to GDS and passes a whole sign-off run. The chip has
-been routed to GDS four times. The fourth pass (`runs/chip_route_6.rst`),
-built by the flow of commit 81565cd, is a valid chip: every register has a
-clock, every supply pin is on the grid, and lvs, gatesim, power and ir pass.
-Its whole sign-off run (`runs/chip_signoff_2.rst`) ended SIGNOFF FAIL. It
-misses on slack (core clock setup -1.085 ns, the lane capture and shift
-hold), antenna, electrical and clocks; nine more checks failed only because
-their pending rows had gone stale, and those rows are removed. Since that run
-the flow has a stage that repairs timing on the extracted routes and routes
-the chip again (`runs/chip_eco_1.rst`). In two trials on the fourth pass it
-brought the core clock's flat setup to within 0.04 ns of zero and hold to
-within 0.002 ns, in shift as well, but neither database has had a sign-off
-run. The design is not signed off. The
-table gives the targets of the specification against what has been
-measured, with the run that measured each figure. Figures marked "estimate"
-rest on wires estimated from placement; the others come from extracted
-parasitics.
+The partition is signed off: its whole sign-off run at the measured outline
+(`runs/band_signoff_3.rst`, commit 22f9ff3) ended SIGNOFF PASS, with the
+die at 1,777,706 um2 against the goal of 1,800,000.
+
+The chip is not signed off. Its fifth routed pass (`runs/chip_route_7.rst`,
+flow of commit aa33019) is the first with the repair stage in passes and a
+stage that reconnects pins that the repair's reroute left open. On it the
+core clock misses setup by 0.118 ns on 6 endpoints (bank 0's SRAM read
+data), where the fourth pass missed by 1.085 ns; hold passes in both modes;
+antennas are clean; the lane capture misses as listed in design review R1,
+and per-lane skew now passes. Chip-wide core clock skew is 1.431 ns against
+0.8 ns, the channels hold one clock gate, slew misses on 61 pins and
+capacitance on 6, and 8 clock pins are over the typical corner's slew bar.
+Its sign-off run (`runs/chip_signoff_3.rst`) left out drc, which took 2 hours
+20 minutes on the fourth pass, and the RTL-only bench, coverage and mutant
+checks that CI runs; it is a partial run, not a sign-off. No whole `make
+signoff` from an empty build folder has been run at one commit. The table
+gives the targets of the specification against what has been measured,
+with the run that measured each figure. Figures marked "estimate" rest on
+wires estimated from placement; the others come from extracted parasitics.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| map cycles, 0.1 ms, four bands | at most 8,000 | 8,000 (drain 102 beside it) | sign-off bench, `runs/band_signoff_1.rst` |
+| map cycles, 0.1 ms, four bands | at most 8,000 | 8,000 (drain 102 beside it) | sign-off bench, `runs/band_signoff_3.rst` |
 | chip bench on RTL | all pass | 18 of 18 items pass | `runs/chip_signoff_1.rst` |
 | coverage, lines and branches | 90% each | chip 99.7% and 99.2%, partition 100% and 99.5% | `--only coverage` on both levels, commit 17fa11b (chip) |
 | mutants caught, chip | 26 of 30 and 14 of 20 | 26 of 30, 14 of 20 | `--only mutants`, commit 17fa11b |
-| mutants caught, partition | 26 of 30 and 14 of 20 | 29 of 30, 16 of 20 | `runs/band_signoff_1.rst` |
-| partition sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks, repeated on the frozen RTL | `runs/band_signoff_2.rst`, `runs/signoff.csv` |
-| chip sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL on the fourth routed pass: open on slack, antenna, electrical and clocks, and nine checks failed only on stale pending rows, since removed; 17 checks pass | `runs/chip_signoff_2.rst`, `runs/signoff.csv` |
-| partition setup and hold, both modes, three corners | no violation | setup +0.117 ns (func, slow), +14.01 ns (shift); hold +0.087 ns (fast) | `runs/band_signoff_1.rst` |
-| chip setup and hold, both modes | no violation | func setup -1.085 ns (slow), hold -0.168 ns (fast) besides the lane capture; shift hold -0.355 ns (slow). After the repair stage's two trials: func setup +0.033 and -0.040 ns, hold +0.007 and -0.002 ns; shift hold -0.352 ns, then -0.002 ns with shift's repair | `runs/chip_route_6.rst`, `runs/chip_eco_1.rst` |
-| partition clock tree (0.3 ns of the chip's skew) | about 2 ns, at most 0.3 ns spread | 1.953 ns mean, 0.215 ns spread, slow | `runs/band_signoff_1.rst` |
-| core_clk insertion, pad to any sink, flat with OCV | at most 5.9 ns | 4.070 ns (6.204 ns on the first pass) | `runs/chip_route_6.rst` |
-| core_clk skew, chip-wide, flat with OCV | at most 0.8 ns | 1.479 ns (2.763 ns on the first pass) | `runs/chip_route_6.rst` |
-| lane clock insertion | at most 3.5 ns | 2.000 and 1.823 ns | `runs/chip_route_6.rst` |
-| per-lane skew, clock minus data | at most 0.4 ns at each corner | 0.424 and 0.366 ns slow, 0.166 and 0.156 ns fast (0.391 ns for lane 0 at slow after the repair stage's trial) | `runs/chip_route_6.rst`, `runs/chip_eco_1.rst` |
-| lane capture slack (design review R1) | no violation | design 3: setup -0.967 and -0.915 ns slow, hold -0.488 and -0.469 ns fast | `runs/chip_route_6.rst`, `runs/lane_capture_3.rst` |
-| partition static IR drop | 1.5% | 0.088% VDD, 0.069% VSS | `runs/band_signoff_1.rst` |
+| mutants caught, partition | 26 of 30 and 14 of 20 | 29 of 30, 16 of 20 | `runs/band_signoff_3.rst` |
+| partition sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 checks, at the measured outline | `runs/band_signoff_3.rst` (commit 22f9ff3), `runs/signoff.csv` |
+| chip sign-off, whole run | SIGNOFF PASS | not run on the fifth pass; its partial run (drc, bench, coverage and mutants left out): CHIP_VERDICT | `runs/chip_signoff_3.rst`; whole run on the fourth pass: SIGNOFF FAIL, `runs/chip_signoff_2.rst` |
+| partition setup and hold, both modes, three corners | no violation | setup +0.177 ns (func, slow), +14.26 ns (shift); hold +0.060 ns (fast) | `runs/band_signoff_3.rst` |
+| chip setup and hold, both modes | no violation | func setup -0.118 ns (slow, 6 endpoints of bank 0's SRAM read data) besides the lane capture; hold passes in func and shift (+0.092 ns fast, flow); -1.085 ns setup on the fourth pass | `runs/chip_route_7.rst`, `make phrae_ddm-timing`, `runs/chip_signoff_3.rst` |
+| partition clock tree (0.3 ns of the chip's skew) | about 2 ns, at most 0.3 ns spread, SRAM pins counted | 1.920 ns mean, 0.180 ns spread, slow; SRAM pins at 1.938 and 1.941 ns | `runs/band_signoff_3.rst`, `runs/band_route_4.rst` |
+| core_clk insertion, pad to any sink, flat with OCV | at most 5.9 ns | 4.411 ns (4.070 ns on the fourth pass) | `runs/chip_route_7.rst` |
+| core_clk skew, chip-wide, flat with OCV | at most 0.8 ns | 1.431 ns, after 0.056 ns of common trunk pessimism removed (1.479 ns on the fourth pass) | `runs/chip_route_7.rst` |
+| lane clock insertion | at most 3.5 ns | 1.971 and 1.808 ns | `runs/chip_route_7.rst` |
+| per-lane skew, clock minus data | at most 0.4 ns at each corner | 0.259 and 0.244 ns slow, 0.137 and 0.123 ns fast (0.424 ns for lane 0 at slow on the fourth pass) | `runs/chip_route_7.rst` |
+| lane capture slack (design review R1) | no violation | design 3: setup -0.984 and -0.837 ns slow, hold -0.332 and -0.438 ns fast; data window needed 5.716 and 5.675 ns across both corners against 4.4 ns | `runs/chip_route_7.rst`, `runs/lane_capture_3.rst` |
+| partition static IR drop | 1.5% | 0.099% | `runs/band_signoff_3.rst` |
 | static IR drop, both levels added | 3% a rail | 0.998% VDD, 0.832% VSS (chip 0.910% and 0.763%) | `scripts/ir_sum.py` on `runs/chip_signoff_2.rst` |
-| partition drc and lvs | no violation | 0 and clean | `runs/band_signoff_1.rst` |
+| partition drc and lvs | no violation | 0 and clean | `runs/band_signoff_3.rst` |
 | chip drc and lvs | no violation | 0 and clean, the partitions taken from their own run | `runs/chip_signoff_2.rst` |
-| partition utilization, cells over core less SRAMs | 52% at the final design | 55.3% on the final database (47.8% at placement) | `scripts/check_floorplan.py --final` |
-| partition instances | 17,000 planned, 34,000 ceiling | 28,883 placed, 31,763 final at LAGS = 24 | `runs/band_sizing.rst` |
-| top instances | 15,000 planned, 30,000 ceiling | 38,104 placed | `runs/chip_place_1.rst` |
-| partition channels | at most 40 um, plain | 40 um; 26 flops, 12 tie cells, 3 clock gates and a few gates of the bank pipelines left in them | `scripts/check_floorplan.py`, `runs/chip_route_6.rst` |
-| scan shift through every chain | every chain returns its pattern | partition 2 of 2; chip 10 of 10 on the fourth routed pass | `make scan-shift-band`, `make scan-shift-chip` on `runs/chip_route_6.rst` |
+| partition utilization, cells over core less SRAMs | 52% at the final design | 52.02% on the final database | `make ddm_band-utilization` on `runs/band_route_4.rst` |
+| die area (goals at RTL freeze) | partition at most 1,800,000 um2, chip at most 19,000,000 um2 | partition 1,777,706 um2 (1088.64 x 1632.96 um); chip 18,755,875 um2 (5675 x 3305 um) | `runs/band_signoff_3.rst`, `runs/chip_route_7.rst` |
+| partition instances | 17,000 first estimate, 29,000 corrected plan | 28,883 placed, 31,931 final at LAGS = 24 | `runs/band_sizing.rst`, `runs/band_signoff_3.rst` |
+| top instances | 15,000 first estimate, 38,000 corrected plan | 38,104 placed | `runs/chip_place_1.rst` |
+| partition channels | at most 40 um, plain | 40 um; repeaters only but one clock gate 2.25 um inside a channel's end (26 flops, 12 tie cells and 3 clock gates on the fourth pass) | `make phrae_ddm-floorplan-check` on `runs/chip_route_7.rst` |
+| scan shift through every chain | every chain returns its pattern | partition 2 of 2; chip 10 of 10 on the fifth routed pass | `make scan-shift-band`, `make scan-shift-chip` on `runs/chip_route_7.rst` |
 | four-state control outputs after reset | never unknown | 68 checks pass | `make fourstate`, commit 17fa11b |
 
 Every miss stands in `signoff/pending` with its figure. The chip's sign-off
