@@ -318,25 +318,25 @@ comes from a simulation without cell delays, so glitch power is left out.
      - Limit
      - Run
    * - chip power at the workload
-     - 122.8 mW, 92.5 mW of it in the four partitions
+     - 125.5 mW, 93.4 mW of it in the four partitions
      - none
-     - ``runs/chip_signoff_2.rst``
+     - ``runs/chip_signoff_3.rst``
    * - partition power, each
-     - 23.1 mW
+     - 23.3 mW
      - none
-     - ``runs/band_signoff_2.rst``
+     - ``runs/band_signoff_3.rst``
    * - static IR drop, partition
-     - 0.088% on VDD, 0.069% on VSS
+     - 0.099% on VDD, 0.072% on VSS
      - 1.5% a rail
-     - ``runs/band_signoff_1.rst``
+     - ``runs/band_signoff_3.rst``
    * - static IR drop, top
-     - 0.910% on VDD, 0.763% on VSS
+     - 1.004% on VDD, 0.882% on VSS
      - 1.5% a rail
-     - ``runs/chip_signoff_2.rst``
+     - ``runs/chip_signoff_3.rst``
    * - static IR drop, both levels added
-     - 0.998% on VDD, 0.832% on VSS
+     - 1.104% on VDD, 0.954% on VSS
      - 3% a rail
-     - ``scripts/ir_sum.py`` on ``runs/chip_signoff_2.rst``
+     - ``make ir-sum`` on ``runs/chip_signoff_3.rst``
 
 The top's drop is taken with ideal supplies at the VDD and VSS pads and
 leaves out the pads' own current. IOVDD and IOVSS feed no logic cell and are

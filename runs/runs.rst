@@ -262,3 +262,25 @@ area without macros.
      - 0
      - as band_route_4
      - band_signoff_3.rst
+   * - chip_route_7
+     - phrae_ddm
+     - add6888, aa33019 (connection stage)
+     - GDS, extracted
+     - -0.118 (core), -0.984 (lane capture)
+     - -0.299 (core)
+     - +0.092 (core), -0.438 (lane capture)
+     - 336 at the first global route, in the north channel
+     - 0 (router)
+     - die 18,755,875 um2
+     - chip_route_7.rst
+   * - chip_signoff_3
+     - phrae_ddm
+     - aa33019
+     - sign-off without drc, bench, coverage and mutants
+     - -0.984 (lane capture), -0.118 (core)
+     - -13.85
+     - -0.438 (lane capture)
+     - 0
+     - drc not run; lvs clean
+     - as chip_route_7
+     - chip_signoff_3.rst

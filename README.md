@@ -49,7 +49,7 @@ wires estimated from placement; the others come from extracted parasitics.
 | mutants caught, chip | 26 of 30 and 14 of 20 | 26 of 30, 14 of 20 | `--only mutants`, commit 17fa11b |
 | mutants caught, partition | 26 of 30 and 14 of 20 | 29 of 30, 16 of 20 | `runs/band_signoff_3.rst` |
 | partition sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 checks, at the measured outline | `runs/band_signoff_3.rst` (commit 22f9ff3), `runs/signoff.csv` |
-| chip sign-off, whole run | SIGNOFF PASS | not run on the fifth pass; its partial run (drc, bench, coverage and mutants left out): CHIP_VERDICT | `runs/chip_signoff_3.rst`; whole run on the fourth pass: SIGNOFF FAIL, `runs/chip_signoff_2.rst` |
+| chip sign-off, whole run | SIGNOFF PASS | not run on the fifth pass; its partial run (drc, bench, coverage and mutants left out) ended SIGNOFF FAIL on a stale antenna row and on a goal that needs the bench, open on slack, electrical and clocks; lvs, gatesim, equiv, rtl, routing, power and ir pass | `runs/chip_signoff_3.rst`; whole run on the fourth pass: SIGNOFF FAIL, `runs/chip_signoff_2.rst` |
 | partition setup and hold, both modes, three corners | no violation | setup +0.177 ns (func, slow), +14.26 ns (shift); hold +0.060 ns (fast) | `runs/band_signoff_3.rst` |
 | chip setup and hold, both modes | no violation | func setup -0.118 ns (slow, 6 endpoints of bank 0's SRAM read data) besides the lane capture; hold passes in func and shift (+0.092 ns fast, flow); -1.085 ns setup on the fourth pass | `runs/chip_route_7.rst`, `make phrae_ddm-timing`, `runs/chip_signoff_3.rst` |
 | partition clock tree (0.3 ns of the chip's skew) | about 2 ns, at most 0.3 ns spread, SRAM pins counted | 1.920 ns mean, 0.180 ns spread, slow; SRAM pins at 1.938 and 1.941 ns | `runs/band_signoff_3.rst`, `runs/band_route_4.rst` |
@@ -59,9 +59,9 @@ wires estimated from placement; the others come from extracted parasitics.
 | per-lane skew, clock minus data | at most 0.4 ns at each corner | 0.259 and 0.244 ns slow, 0.137 and 0.123 ns fast (0.424 ns for lane 0 at slow on the fourth pass) | `runs/chip_route_7.rst` |
 | lane capture slack (design review R1) | no violation | design 3: setup -0.984 and -0.837 ns slow, hold -0.332 and -0.438 ns fast; data window needed 5.716 and 5.675 ns across both corners against 4.4 ns | `runs/chip_route_7.rst`, `runs/lane_capture_3.rst` |
 | partition static IR drop | 1.5% | 0.099% | `runs/band_signoff_3.rst` |
-| static IR drop, both levels added | 3% a rail | 0.998% VDD, 0.832% VSS (chip 0.910% and 0.763%) | `scripts/ir_sum.py` on `runs/chip_signoff_2.rst` |
+| static IR drop, both levels added | 3% a rail | 1.104% VDD, 0.954% VSS (chip 1.004% and 0.882%) | `make ir-sum` on `runs/chip_signoff_3.rst` and `runs/band_signoff_3.rst` |
 | partition drc and lvs | no violation | 0 and clean | `runs/band_signoff_3.rst` |
-| chip drc and lvs | no violation | 0 and clean, the partitions taken from their own run | `runs/chip_signoff_2.rst` |
+| chip drc and lvs | no violation | lvs clean on the fifth pass, drc not run on it; drc 0 on the fourth pass, the partitions taken from their own run | `runs/chip_signoff_3.rst`, `runs/chip_signoff_2.rst` |
 | partition utilization, cells over core less SRAMs | 52% at the final design | 52.02% on the final database | `make ddm_band-utilization` on `runs/band_route_4.rst` |
 | die area (goals at RTL freeze) | partition at most 1,800,000 um2, chip at most 19,000,000 um2 | partition 1,777,706 um2 (1088.64 x 1632.96 um); chip 18,755,875 um2 (5675 x 3305 um) | `runs/band_signoff_3.rst`, `runs/chip_route_7.rst` |
 | partition instances | 17,000 first estimate, 29,000 corrected plan | 28,883 placed, 31,931 final at LAGS = 24 | `runs/band_sizing.rst`, `runs/band_signoff_3.rst` |
@@ -198,7 +198,11 @@ levels at each corner, and standalone SDC of both levels for `func` and
 Other targets: `make cases` regenerates `tests/cases/` from the model, and
 `make ddm_band-views`, `make phrae_ddm-route` and `make phrae_ddm-gds` build
 each level's stages, with a database after each stage in `build/`. A stage is
-rebuilt when the content of its inputs changes. The chip's last stage before
-the final database (`flow/phrae_ddm/eco.tcl`) extracts the detailed routes,
-repairs hold in func and again with shift's case analysis and setup by
-sizing on them, and routes the chip again.
+rebuilt when the content of its inputs changes. The chip's repair stage
+(`flow/phrae_ddm/eco.tcl`) works in passes on the detailed routes: each
+extracts them in a session of its own, repairs hold in func and again with
+shift's case analysis, setup by sizing and antennas by diodes, and routes
+again only the nets that it changed, up to three passes. The connection
+stage after it (`flow/phrae_ddm/connect.tcl`) compares each net's
+connections in the extraction with its pins in the database and routes any
+net with an open pin again; it fails if one remains.
