@@ -280,9 +280,14 @@ window by 5% of the part that is not common on each side.
      - 3.53 to 4.07 ns
 
 The span from 3.45 to 4.07 ns is 0.62 ns, or 0.56 ns less the common
-pessimism. No path needs an SRAM clock to lead its registers: the partition's
-SRAM read data has the whole cycle to its registers, so the partition's
-tree delays each SRAM pin to its registers' mean. The clock report
+pessimism. No path in the partition needs an SRAM clock to lead its
+registers: its SRAM read data has the whole cycle, so the partition's tree
+delays each SRAM pin to its registers' mean. The map banks differ: their
+read data reaches ``stored_read_data`` 7.88 ns after the clock at the slow
+corner, and on the fifth routed chip (``runs/chip_route_7.rst``) bank 0's
+SRAM pins trailed that register by about 0.7 ns and missed setup by
+0.118 ns. The map bank window is therefore to become an SRAM lead entry,
+with that path as its reason; the table above does not have it yet. The clock report
 (``scripts/clock_report.tcl``) measures each group's early and late arrival
 on the final extracted routes and gives the chip-wide skew as the latest late
 arrival less the earliest early one, less the common pessimism.

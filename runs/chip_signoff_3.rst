@@ -4,8 +4,8 @@ Chip sign-off on the fifth routed pass, drc left out
 Run: ``signoff run signoff/phrae_ddm.toml -j 8 --only`` with every check but
 drc, bench, coverage and mutants, at commit aa33019, on the final database
 and GDS of ``chip_route_7.rst`` with the partition of ``band_signoff_3.rst``.
-drc took 2 hours 20 minutes of the fourth pass's whole run and did not fit
-this session; bench, coverage and mutants judge only the RTL, frozen at
+drc took 2 hours 20 minutes of the fourth pass's whole run and was left
+for the whole run; bench, coverage and mutants judge only the RTL, frozen at
 17fa11b, and run in CI at each commit. With checks left out the run is no
 sign-off, and it was not recorded in ``runs/signoff.csv``. It took 38
 minutes.
