@@ -135,6 +135,17 @@ dict for {group sinks} $groups {
     dict set kinds $kind $name $times
   }
 }
+# every sink's arrivals, with its kind and the net that clocks it, for the
+# balancing's record: the nominal arrival is the late one over the late derate
+set table [open $reports/clock_${mode}_${corner}_sinks.tsv w]
+puts $table "sink\tkind\tclock_net\tearly_ns\tlate_ns"
+dict for {kind sinks} $kinds {
+  dict for {name times} $sinks {
+    set net [get_full_name [get_nets -of_objects [get_pins $name]]]
+    puts $table [format "%s\t%s\t%s\t%.4f\t%.4f" $name $kind $net [lindex $times 1] [lindex $times 2]]
+  }
+}
+close $table
 puts $report "\ncore_clk windows by kind of sink"
 puts $report [format "%-28s %7s %10s %10s %10s" kind sinks early_min late_max spread]
 foreach kind {"partition registers" "partition SRAM pins" "map bank pins" "bank pipelines" "front end" \

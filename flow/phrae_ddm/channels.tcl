@@ -15,7 +15,21 @@ proc is_repeater {master} {
   return [expr {$inputs == 1 && $outputs == 1}]
 }
 
+# A cell leaves a channel for the nearest row that lies wholly outside it.
+# The rows do not end at the channel's edges: on the fifth routed chip bank
+# 0's clock gate, put one cell height below a channel, was taken back by
+# legalization onto the row that straddles the edge, 2.25 um inside.
+proc row_edges {block} {
+  set edges {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict set edges [$box yMin] [$box yMax]
+  }
+  return [lsort -integer -stride 2 -index 0 $edges]
+}
+
 proc clear_channels {block} {
+  set rows [row_edges $block]
   set moved 0
   foreach blockage [$block getBlockages] {
     set area [$blockage getBBox]
@@ -26,10 +40,21 @@ proc clear_channels {block} {
       set box [$inst getBBox]
       if {[$box xMax] <= [$area xMin] || [$box xMin] >= [$area xMax] || [$box yMax] <= [$area yMin] || [$box yMin] >= [$area yMax]} continue
       set middle [expr {([$area yMin] + [$area yMax]) / 2}]
+      set y ""
       if {[$box yMin] < $middle} {
-        set y [expr {[$area yMin] - [$master getHeight]}]
+        foreach {bottom top} $rows {
+          if {$top <= [$area yMin]} { set y $bottom }
+        }
       } else {
-        set y [$area yMax]
+        foreach {bottom top} $rows {
+          if {$bottom >= [$area yMax]} {
+            set y $bottom
+            break
+          }
+        }
+      }
+      if {$y eq ""} {
+        utl::error FLW 73 "no row outside the channel for [$inst getName]"
       }
       $inst setLocation [$box xMin] $y
       incr moved

@@ -413,76 +413,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 write_db $build/4_1_tree.odb
 
-# Arrival of every core clock sink pin at the slow corner: registers and
-# map banks as they are, and each partition pin with its own tree's mean
-# insertion added, since its registers are the sinks that count. A map bank
-# has two clock pins, which may sit on different branches.
+source $::env(PHRAE_DDM_FLOW)/balance.tcl
 set band_latency [expr {$::env(PHRAE_DDM_BAND_LATENCY) * 1e-9}]
-proc sink_arrivals {partition_pins band_latency} {
-  set arrivals {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies ddm_band] core_clk] {
-    dict set arrivals [sta::sta_to_db_pin $pin] [dict get $corners slow]
-  }
-  foreach pin $partition_pins {
-    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    dict set arrivals [sta::sta_to_db_pin $pin] [expr {[dict get $arrival core_clk slow] + $band_latency}]
-  }
-  return $arrivals
-}
-
-# latest arrival below each input of the tree's buffers and gates
-set ::clock_cells {^sg13g2_(buf|inv|slgcp|mux2)_}
-proc branch_latest {net arrivals} {
-  set latest -1.0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[dict exists $arrivals $iterm]} {
-      set branch [dict get $arrivals $iterm]
-    } elseif {[regexp $::clock_cells [[$inst getMaster] getName]]} {
-      set output [$inst getFirstOutput]
-      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-      set branch [branch_latest [$output getNet] $arrivals]
-    } else {
-      continue
-    }
-    set ::branch($iterm) [list $branch [$iterm getNet]]
-    set latest [expr {max($latest, $branch)}]
-  }
-  return $latest
-}
-
-# A branch that arrives a step or more early gets buffers in front of it, one
-# for each step, at the highest point where that holds. They go beside the
-# input pin, since a map bank's origin is 380 um from its clock pins.
-proc balance_branch {net target step} {
-  foreach iterm [$net getITerms] {
-    if {![info exists ::branch($iterm)]} continue
-    set branch [lindex $::branch($iterm) 0]
-    if {$branch < 0} continue
-    set inst [$iterm getInst]
-    set count [expr {min(int(($target - $branch) / $step), $::balance_limit)}]
-    if {$count >= 1} {
-      foreach candidate [get_pins -of_objects [get_nets [$net getName]]] {
-        if {[sta::sta_to_db_inst [$candidate instance]] eq $inst
-            && [get_property $candidate lib_pin_name] eq [[$iterm getMTerm] getName]} {
-          set pin $candidate
-        }
-      }
-      lassign [$iterm getAvgXY] found x y
-      for {set buffer 0} {$buffer < $count} {incr buffer} {
-        insert_buffer -buffer_cell $::balance_cell -load_pins $pin -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-          -buffer_name clock_balance -net_name clock_balance
-        incr ::balance_inserted
-      }
-    } elseif {![dict exists $::balance_arrivals $iterm]} {
-      set output [$inst getFirstOutput]
-      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-        balance_branch [$output getNet] $target $step
-      }
-    }
-  }
-}
 
 # The target is the latest sink after the tree, a partition's registers or a
 # top sink, held below the insertion limit with room for the late derate. A
@@ -494,52 +426,23 @@ set ::balance_limit 6
 set step 0.12e-9
 set ceiling [expr {$::env(PHRAE_DDM_CLOCK_CEILING) * 1e-9}]
 for {set pass 1} {$pass <= 10} {incr pass} {
-  set ::balance_arrivals [sink_arrivals $partition_pins $band_latency]
-  set top {}
-  set partitions {}
-  dict for {iterm arrival} $::balance_arrivals {
-    if {[[[$iterm getInst] getMaster] getName] eq "ddm_band"} { lappend partitions $arrival } else { lappend top $arrival }
-  }
-  set top [lsort -real $top]
   if {$pass == 1} {
-    set target [expr {min(max([tcl::mathfunc::max {*}$partitions], [lindex $top end]), $ceiling)}]
+    lassign [arrival_ranges [sink_arrivals $partition_pins $band_latency]] - top_max - partition_max
+    set target [expr {min(max($partition_max, $top_max), $ceiling)}]
   }
+  set inserted [balance_pass $pad_out $partition_pins $band_latency $target $step]
+  lassign [arrival_ranges $::balance_arrivals] top_min top_max partition_min partition_max top_count
   utl::report [format "core clock pass %d: top %d sinks %.3f to %.3f ns, partition registers %.3f to %.3f ns, target %.3f ns" \
-    $pass [llength $top] [expr {[lindex $top 0] * 1e9}] [expr {[lindex $top end] * 1e9}] \
-    [expr {[tcl::mathfunc::min {*}$partitions] * 1e9}] [expr {[tcl::mathfunc::max {*}$partitions] * 1e9}] [expr {$target * 1e9}]]
-  array unset ::branch
-  branch_latest $pad_out $::balance_arrivals
-  set ::balance_inserted 0
-  balance_branch $pad_out $target $step
-  utl::report "core clock pass $pass: $::balance_inserted buffers"
-  if {!$::balance_inserted} break
+    $pass $top_count [expr {$top_min * 1e9}] [expr {$top_max * 1e9}] \
+    [expr {$partition_min * 1e9}] [expr {$partition_max * 1e9}] [expr {$target * 1e9}]]
+  utl::report "core clock pass $pass: $inserted buffers"
+  if {!$inserted} break
   estimate_parasitics -placement
 }
 
-# The tree builder sizes its buffers for the slow corner's slew limit, while
-# sign-off's clock slew bar at the typical corner is 150 ps: a bank 2
-# pipeline register's clock pin had 198 ps there on runs/chip_signoff_2.rst.
-# A tree buffer whose loads see more than 0.2 ns at the slow corner, where
-# slews run about 1.5 times the typical ones, goes up a size, a pass at a time.
-set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# leaf buffers sized for the typical corner's clock slew bar (balance.tcl)
 for {set pass 1} {$pass <= 4} {incr pass} {
-  set resized 0
-  foreach inst [$block getInsts] {
-    if {![regexp {^(clkbuf_|clock_)} [$inst getName]]} continue
-    set index [lsearch -exact $sizes [[$inst getMaster] getName]]
-    if {$index < 0 || $index == [llength $sizes] - 1} continue
-    set output [$inst getFirstOutput]
-    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-    set worst 0.0
-    foreach pin [get_pins -of_objects [get_nets [[$output getNet] getName]]] {
-      if {[get_property $pin direction] ne "input"} continue
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
-    }
-    if {$worst > 0.2} {
-      replace_cell [$inst getName] [lindex $sizes [expr {$index + 1}]]
-      incr resized
-    }
-  }
+  set resized [size_clock_leaves $block 0.2]
   utl::report "core clock leaf slew pass $pass: $resized buffers sized up"
   if {!$resized} break
   estimate_parasitics -placement

@@ -23,6 +23,26 @@ source $::env(PHRAE_DDM_FLOW)/channels.tcl
 # without extraction started with no violation.
 set ::env(CORNERS) {slow fast}
 set passes $::env(PHRAE_DDM_ECO_PASSES)
+
+# Core clock balancing on the extracted routes (balance.tcl). On the fifth
+# routed chip the tree that the clock stage had balanced to 3.66 to 3.82 ns on
+# estimated wires arrived from 3.08 to 4.20 ns nominal on the extraction, the
+# partitions early and branch by branch in the top both ways
+# (runs/chip_route_7.rst). Each pass therefore balances again on the
+# arrivals of its own extraction before it repairs timing, since the new
+# clock buffers move both. The target, fixed at the first pass, is the
+# earliest that every sink can reach once the clock stage's balancing
+# buffers above the latest ones are taken out; branches later than it lose
+# such buffers and earlier ones gain them.
+source $::env(PHRAE_DDM_FLOW)/balance.tcl
+set pad_net [[[$block findInst u_pad_south_core_clk] findITerm p2c] getNet]
+set partition_pins [partition_clock_pins $block]
+set band_latency [expr {$::env(PHRAE_DDM_BAND_LATENCY) * 1e-9}]
+set ceiling [expr {$::env(PHRAE_DDM_CLOCK_CEILING) * 1e-9}]
+set ::balance_cell sg13g2_buf_4
+set ::balance_limit 10
+set balance_step 0.12e-9
+set ::balance_removal_step $balance_step
 set lanes [get_ports {adc_data0[*] adc_data1[*]}]
 set link_outputs [get_ports {host_tx_data[*]}]
 
@@ -58,6 +78,25 @@ proc misses {} {
   return [list $setup $hold $shift_hold [check_antennas]]
 }
 
+# slew, capacitance and fanout misses at the slow corner, the lane capture's
+# fixed group and the pads' own pins aside, as sign-off judges pads by their
+# board load
+proc electrical_misses {} {
+  set count 0
+  foreach kind {max_slew max_capacitance max_fanout} {
+    sta::redirect_string_begin
+    report_check_types -$kind -violators -corner slow
+    set text [sta::redirect_string_end]
+    foreach line [split $text \n] {
+      if {![string match *VIOLATED* $line]} continue
+      regexp {^\s*(\S+)} $line -> pin
+      if {[string match u_pad_* $pin] || [string match *u_capture* $pin]} continue
+      incr count
+    }
+  }
+  return $count
+}
+
 set_routing_layers -signal Metal2-TopMetal2 -clock Metal4-Metal5
 foreach {layer adjustment} {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.2 TopMetal2 0.2} {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -81,17 +120,33 @@ for {set pass 1} {1} {incr pass} {
   source $::env(PHRAE_DDM_FLOW)/report.tcl
   set found [misses]
   lassign $found setup hold shift_hold antennas
+  if {$pass == 1} {
+    set ::balance_arrivals [sink_arrivals $partition_pins $band_latency]
+    set target [expr {min([reachable_target $pad_net], $ceiling)}]
+  }
+  set ::balance_dry 1
+  set clock_short [expr {[unbalance_pass $pad_net $partition_pins $band_latency $target $balance_step]
+    + [balance_pass $pad_net $partition_pins $band_latency $target $balance_step]}]
+  set ::balance_dry 0
+  lassign [arrival_ranges $::balance_arrivals] top_min top_max partition_min partition_max
+  set electrical [electrical_misses]
+  lappend found $clock_short $electrical
   utl::report [format "repair pass %d: setup %.3f ns, hold %.3f ns, shift hold %.3f ns, %d antenna nets" \
     $pass $setup $hold $shift_hold $antennas]
-  if {$setup >= 0 && $hold >= 0 && $shift_hold >= 0 && $antennas == 0} break
+  utl::report [format "repair pass %d: core clock top %.3f to %.3f ns, partition registers %.3f to %.3f ns, target %.3f ns, %d balancing buffers short" \
+    $pass [expr {$top_min * 1e9}] [expr {$top_max * 1e9}] [expr {$partition_min * 1e9}] [expr {$partition_max * 1e9}] \
+    [expr {$target * 1e9}] $clock_short]
+  utl::report "repair pass $pass: $electrical slew, capacitance and fanout misses at the slow corner"
+  if {$setup >= 0 && $hold >= 0 && $shift_hold >= 0 && $antennas == 0 && $clock_short == 0 && $electrical == 0} break
   if {$pass > $passes} {
     utl::warn FLW 43 "repair stopped at its limit of $passes passes"
     break
   }
   if {$previous ne ""} {
-    lassign $previous last_setup last_hold last_shift_hold last_antennas
+    lassign $previous last_setup last_hold last_shift_hold last_antennas last_clock_short last_electrical
     if {min($setup, 0) <= min($last_setup, 0) && min($hold, 0) <= min($last_hold, 0)
-        && min($shift_hold, 0) <= min($last_shift_hold, 0) && $antennas >= $last_antennas} {
+        && min($shift_hold, 0) <= min($last_shift_hold, 0) && $antennas >= $last_antennas
+        && $clock_short >= $last_clock_short && $electrical >= $last_electrical} {
       utl::warn FLW 44 "repair stopped: pass [expr {$pass - 1}] gained nothing"
       break
     }
@@ -112,6 +167,34 @@ for {set pass 1} {1} {incr pass} {
     }
   }
   global_route -start_incremental
+
+  # The clock first: leaf buffers whose loads see more than 0.2 ns at the
+  # slow corner go up a size (sign-off's bar is 150 ps at typical), and then
+  # every branch a step or more ahead of the target gets its buffers.
+  # A buffer adds less than a step where it drives one pin, so the balancing
+  # repeats on the new arrivals until no branch is a step early: on the
+  # first pass's extraction of the fifth routed chip, seven rounds took the
+  # top's sinks from 3.64 to 4.46 ns to 4.30 to 4.46 ns and the partitions
+  # from 3.43 to 3.61 ns to 4.32 to 4.36 ns, with 22 buffers out and 951 in.
+  set resized [size_clock_leaves $block 0.2]
+  set removed [unbalance_pass $pad_net $partition_pins $band_latency $target $balance_step]
+  set inserted 0
+  for {set round 1} {$round <= 10} {incr round} {
+    set added [balance_pass $pad_net $partition_pins $band_latency $target $balance_step]
+    incr inserted $added
+    if {!$added} break
+  }
+  lassign [arrival_ranges [sink_arrivals $partition_pins $band_latency]] top_min top_max partition_min partition_max
+  utl::report [format "repair pass %d: %d clock leaf buffers sized up, %d balancing buffers out and %d in, in %d rounds; top %.3f to %.3f ns, partition registers %.3f to %.3f ns" \
+    $pass $resized $removed $inserted $round [expr {$top_min * 1e9}] [expr {$top_max * 1e9}] \
+    [expr {$partition_min * 1e9}] [expr {$partition_max * 1e9}]]
+
+  # Slew, capacitance and fanout on the extracted routes: the clock gates'
+  # copies lengthen the scan enable's nets, whose repeaters the placement's
+  # repair had sized for one gate (u_bank1's gates' SCE at 4.23 ns against
+  # 2.51 ns on runs/chip_route_7.rst). One trial on that database repaired
+  # all with 27 buffers and 6 resized cells.
+  repair_design -slew_margin 10 -cap_margin 10
 
   # Setup is repaired by sizing alone: buffering a routed net stopped on nets
   # whose rebuilt routes missed a pin (RSZ-0074). Hold buffers go in first.

@@ -14,8 +14,13 @@ PHRAE_DDM_ECO_HOLD_MARGIN ?= 0.1
 # repair passes, each with its own routing and extraction
 PHRAE_DDM_ECO_PASSES ?= 3
 
-# mean insertion of the partition's own tree at the slow corner, from its final report
-PHRAE_DDM_BAND_LATENCY ?= 1.92
+# mean insertion of the partition's own tree at the slow corner, as it stands in
+# the chip: 1.65 ns from the partition's clock pin to its registers' mean on
+# the extracted routes of runs/chip_route_7.rst (flat timing against the pin's
+# arrival in the chip's own session), where the partition's own report gives
+# 1.92 ns behind the buf_4 that its constraints put on the clock port; the
+# chip's buf_16 trunk drives the pin with a sharper edge
+PHRAE_DDM_BAND_LATENCY ?= 1.65
 # latest core clock arrival that the balancing aims at: 5.9 ns less 5% late derate
 PHRAE_DDM_CLOCK_CEILING ?= 5.6
 
@@ -66,11 +71,11 @@ $(eval $(call phrae_ddm_stamp,views,,$(PHRAE_DDM_BAND_ODB) $(PHRAE_DDM_BAND_SDC)
 $(eval $(call phrae_ddm_stamp,floorplan,$(PHRAE_DDM_BUILD)/1_synth.v $(PHRAE_DDM_BAND_VIEWS),$(PHRAE_DDM_READ) $(PHRAE_DDM_SDC) $(addprefix $(PHRAE_DDM_FLOW)/,floorplan.tcl pad_ring.tcl)))
 $(eval $(call phrae_ddm_stamp,pdn,$(PHRAE_DDM_BUILD)/2_1_floorplan.odb,$(PHRAE_DDM_READ) $(PHRAE_DDM_FLOW)/pdn.tcl))
 $(eval $(call phrae_ddm_stamp,scan,$(PHRAE_DDM_BUILD)/3_place.odb,$(PHRAE_DDM_READ) $(PHRAE_DDM_SDC) $(addprefix $(PHRAE_DDM_FLOW)/,scan_chains.tcl report.tcl)))
-$(eval $(call phrae_ddm_stamp,cts,$(PHRAE_DDM_BUILD)/3_2_scan.odb $(PHRAE_DDM_BUILD)/reports/3_2_scan_chains.txt,$(PHRAE_DDM_READ) $(PHRAE_DDM_SDC) $(addprefix $(PHRAE_DDM_FLOW)/,cts.tcl report.tcl),PHRAE_DDM_BAND_LATENCY=$(PHRAE_DDM_BAND_LATENCY) PHRAE_DDM_CLOCK_CEILING=$(PHRAE_DDM_CLOCK_CEILING)))
+$(eval $(call phrae_ddm_stamp,cts,$(PHRAE_DDM_BUILD)/3_2_scan.odb $(PHRAE_DDM_BUILD)/reports/3_2_scan_chains.txt,$(PHRAE_DDM_READ) $(PHRAE_DDM_SDC) $(addprefix $(PHRAE_DDM_FLOW)/,cts.tcl balance.tcl report.tcl),PHRAE_DDM_BAND_LATENCY=$(PHRAE_DDM_BAND_LATENCY) PHRAE_DDM_CLOCK_CEILING=$(PHRAE_DDM_CLOCK_CEILING)))
 $(eval $(call phrae_ddm_stamp,lane,$(PHRAE_DDM_BUILD)/4_cts.odb,$(PHRAE_DDM_READ) $(PHRAE_DDM_SDC) flow/lane_capture/design_2.tcl flow/lane_capture/design_3.tcl))
 $(eval $(call phrae_ddm_stamp,grt,$(PHRAE_DDM_BUILD)/4_2_lane.odb,$(PHRAE_DDM_READ) $(PHRAE_DDM_SDC) $(addprefix $(PHRAE_DDM_FLOW)/,global_route.tcl report.tcl)))
 $(eval $(call phrae_ddm_stamp,route,$(PHRAE_DDM_BUILD)/5_1_grt.odb,$(PHRAE_DDM_READ) $(PHRAE_DDM_SDC) $(PHRAE_DDM_FLOW)/detail_route.tcl))
-$(eval $(call phrae_ddm_stamp,eco,$(PHRAE_DDM_BUILD)/5_2_route.odb,$(PHRAE_DDM_READ) $(PHRAE_DDM_SDC) $(addprefix $(PHRAE_DDM_FLOW)/,eco.tcl report.tcl) flow/ddm_band/extract.tcl $(PHRAE_DDM_FLOW)/extract.tcl,PHRAE_DDM_ECO_SETUP_MARGIN=$(PHRAE_DDM_ECO_SETUP_MARGIN) PHRAE_DDM_ECO_HOLD_MARGIN=$(PHRAE_DDM_ECO_HOLD_MARGIN) PHRAE_DDM_ECO_PASSES=$(PHRAE_DDM_ECO_PASSES)))
+$(eval $(call phrae_ddm_stamp,eco,$(PHRAE_DDM_BUILD)/5_2_route.odb,$(PHRAE_DDM_READ) $(PHRAE_DDM_SDC) $(addprefix $(PHRAE_DDM_FLOW)/,eco.tcl balance.tcl report.tcl) flow/ddm_band/extract.tcl $(PHRAE_DDM_FLOW)/extract.tcl,PHRAE_DDM_ECO_SETUP_MARGIN=$(PHRAE_DDM_ECO_SETUP_MARGIN) PHRAE_DDM_BAND_LATENCY=$(PHRAE_DDM_BAND_LATENCY) PHRAE_DDM_CLOCK_CEILING=$(PHRAE_DDM_CLOCK_CEILING) PHRAE_DDM_ECO_HOLD_MARGIN=$(PHRAE_DDM_ECO_HOLD_MARGIN) PHRAE_DDM_ECO_PASSES=$(PHRAE_DDM_ECO_PASSES)))
 $(eval $(call phrae_ddm_stamp,connect,$(PHRAE_DDM_BUILD)/5_3_eco.odb,$(PHRAE_DDM_READ) $(PHRAE_DDM_SDC) $(PHRAE_DDM_FLOW)/connect.tcl flow/ddm_band/extract.tcl $(PHRAE_DDM_FLOW)/extract.tcl))
 $(eval $(call phrae_ddm_stamp,final,$(PHRAE_DDM_BUILD)/5_4_connect.odb,$(PHRAE_DDM_READ) $(PHRAE_DDM_SDC) $(addprefix $(PHRAE_DDM_FLOW)/,finish.tcl report.tcl) flow/ddm_band/extract.tcl))
 $(eval $(call phrae_ddm_stamp,place,$(PHRAE_DDM_BUILD)/2_2_pdn.odb,$(PHRAE_DDM_READ) $(PHRAE_DDM_SDC) $(addprefix $(PHRAE_DDM_FLOW)/,place.tcl report.tcl) flow/common/ties.tcl))
@@ -152,7 +157,7 @@ $(PHRAE_DDM_BUILD)/5_2_route.odb: $(PHRAE_DDM_BUILD)/stamps/route
 
 # repair on the extracted routes, in passes that route the changed nets again
 $(PHRAE_DDM_BUILD)/5_3_eco.odb: $(PHRAE_DDM_BUILD)/stamps/eco
-	$(call phrae_ddm_run,5_3_eco,$(PHRAE_DDM_FLOW)/eco.tcl,PHRAE_DDM_ROUTE_THREADS=$(PHRAE_DDM_ROUTE_THREADS) PHRAE_DDM_ECO_SETUP_MARGIN=$(PHRAE_DDM_ECO_SETUP_MARGIN) PHRAE_DDM_ECO_HOLD_MARGIN=$(PHRAE_DDM_ECO_HOLD_MARGIN) PHRAE_DDM_ECO_PASSES=$(PHRAE_DDM_ECO_PASSES))
+	$(call phrae_ddm_run,5_3_eco,$(PHRAE_DDM_FLOW)/eco.tcl,PHRAE_DDM_ROUTE_THREADS=$(PHRAE_DDM_ROUTE_THREADS) PHRAE_DDM_BAND_LATENCY=$(PHRAE_DDM_BAND_LATENCY) PHRAE_DDM_CLOCK_CEILING=$(PHRAE_DDM_CLOCK_CEILING) PHRAE_DDM_ECO_SETUP_MARGIN=$(PHRAE_DDM_ECO_SETUP_MARGIN) PHRAE_DDM_ECO_HOLD_MARGIN=$(PHRAE_DDM_ECO_HOLD_MARGIN) PHRAE_DDM_ECO_PASSES=$(PHRAE_DDM_ECO_PASSES))
 
 # pins that the repair's reroute left open, found on the extraction and routed again
 $(PHRAE_DDM_BUILD)/5_4_connect.odb: $(PHRAE_DDM_BUILD)/stamps/connect
