@@ -109,14 +109,11 @@ set_false_path -to $link_outputs
 # parasitics had met with 20% to spare.
 repair_design -slew_margin 30 -cap_margin 40
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_pin_swap
-repair_timing -hold -hold_margin 0.1
-# Shift's case analysis puts the synchronizers' paths on one clock; their hold
-# missed by up to 0.355 ns on the fourth routed chip when only func was repaired.
-set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
-repair_timing -hold -hold_margin 0.1
-set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+# Hold is repaired at the clock tree in both modes and again on the extracted
+# routes, where the clock's balancing moves it. Here, on global-route
+# parasitics, it took 1,500 s for 50 buffers on the fifth routed chip
+# (runs/chip_route_7.rst), and the repair stage's first pass still found 612
+# endpoints on the extraction.
 unset_path_exceptions -from $lanes
 unset_path_exceptions -to $link_outputs
 global_route -start_incremental
