@@ -92,18 +92,29 @@ ir-sum:
 
 # Every level from its sources to GDS, sign-off on each, then the project's own
 # checks. Each step runs even after another has failed, and the target fails
-# if any did.
+# if any did. The partition's sign-off runs beside the chip's flow, once the
+# partition's views are built, and the project's own checks beside the chip's
+# sign-off; the sum of IR drop of both levels reads both sign-off reports.
+# Each background step's output goes to build/logs/ and is printed when it ends.
 SIGNOFF_SCRIPTS := handoff fourstate scan-shift-band scan-shift-chip phrae_ddm-timing ddm_band-utilization \
-  phrae_ddm-floorplan-check ir-sum
+  phrae_ddm-floorplan-check
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
 SIGNOFF_FLAGS ?=
-signoff: ddm_band-views phrae_ddm-gds
-	@status=0; \
-	signoff run signoff/ddm_band.toml $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/phrae_ddm.toml $(SIGNOFF_FLAGS) || status=1; \
-	for target in $(SIGNOFF_SCRIPTS); do \
-	  $(MAKE) --no-print-directory $$target || { echo "make signoff: $$target failed"; status=1; }; \
-	done; \
+signoff:
+	@mkdir -p build/logs; status=0; \
+	$(MAKE) --no-print-directory ddm_band-views || exit 1; \
+	{ signoff run signoff/ddm_band.toml $(SIGNOFF_FLAGS) > build/logs/signoff_ddm_band.log 2>&1; } & band=$$!; \
+	if $(MAKE) --no-print-directory phrae_ddm-gds; then \
+	  { signoff run signoff/phrae_ddm.toml $(SIGNOFF_FLAGS) > build/logs/signoff_phrae_ddm.log 2>&1; } & chip=$$!; \
+	  for target in $(SIGNOFF_SCRIPTS); do \
+	    $(MAKE) --no-print-directory $$target || { echo "make signoff: $$target failed"; status=1; }; \
+	  done; \
+	  wait $$chip || status=1; cat build/logs/signoff_phrae_ddm.log; \
+	else \
+	  echo "make signoff: phrae_ddm-gds failed"; status=1; \
+	fi; \
+	wait $$band || status=1; cat build/logs/signoff_ddm_band.log; \
+	$(MAKE) --no-print-directory ir-sum || { echo "make signoff: ir-sum failed"; status=1; }; \
 	exit $$status
 
 clean:

@@ -182,7 +182,10 @@ with an empty HOME took 15 minutes at commit 48b1847.
 rebuilds both levels from the sources to GDS, runs `signoff` whole on each
 (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`), builds the hand-off
 views, then runs the project's own checks, which cover what the command does not
-measure: the four-state check, the scan shift through every chain of both
+measure. The partition's sign-off runs beside the chip's flow once the
+partition's views are built, and the own checks beside the chip's sign-off;
+their output goes to `build/logs/` and is printed when each ends. The own
+checks are: the four-state check, the scan shift through every chain of both
 levels, flat timing across the hierarchy with the core clock's insertion and
 skew and the lane report (`flow/phrae_ddm/scripts.mk`), the partition's
 final utilization, the chip's channels, and the IR drop of both levels added
