@@ -191,6 +191,10 @@ proc unbalance_branch {net target step} {
       incr removed
       if {!$::balance_dry} {
         set below [$output getNet]
+        # every sink below is now a step earlier
+        foreach sink [sinks_below $below] {
+          dict set ::balance_arrivals $sink [expr {[dict get $::balance_arrivals $sink] - $step}]
+        }
         foreach load [$below getITerms] {
           if {$load eq $output} continue
           $load disconnect
@@ -213,6 +217,41 @@ proc unbalance_branch {net target step} {
     incr removed [unbalance_branch [$output getNet] $target $step]
   }
   return $removed
+}
+
+# the sinks below a net, through the tree's buffers and gates
+proc sinks_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[dict exists $::balance_arrivals $iterm]} {
+      lappend found $iterm
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![regexp $::clock_cells [[$inst getMaster] getName]]} continue
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    lappend found {*}[sinks_below [$output getNet]]
+  }
+  return $found
+}
+
+# Both directions at once on the arrivals of one timing: balancing buffers
+# out above late branches, then buffers in ahead of early ones, counted on
+# those arrivals less a step for each buffer taken out above a sink. The
+# timer is not asked again in between, since it reads every net whose pins
+# changed as a wire of no length. Returns {out in} (dry: as counted).
+proc rebalance {pad_net partition_pins band_latency target step} {
+  set ::balance_arrivals [sink_arrivals $partition_pins $band_latency]
+  array unset ::branch
+  branch_latest $pad_net $::balance_arrivals
+  set removed [unbalance_branch $pad_net $target $step]
+  array unset ::branch
+  branch_latest $pad_net $::balance_arrivals
+  set ::balance_inserted 0
+  balance_branch $pad_net $target $step
+  return [list $removed $::balance_inserted]
 }
 
 proc unbalance_pass {pad_net partition_pins band_latency target step} {

@@ -40,8 +40,8 @@ set partition_pins [partition_clock_pins $block]
 set band_latency [expr {$::env(PHRAE_DDM_BAND_LATENCY) * 1e-9}]
 set ceiling [expr {$::env(PHRAE_DDM_CLOCK_CEILING) * 1e-9}]
 set ::balance_cell sg13g2_buf_4
-set ::balance_limit 10
-set balance_step 0.12e-9
+set ::balance_limit 16
+set balance_step 0.125e-9
 set ::balance_removal_step $balance_step
 set lanes [get_ports {adc_data0[*] adc_data1[*]}]
 set link_outputs [get_ports {host_tx_data[*]}]
@@ -125,8 +125,7 @@ for {set pass 1} {1} {incr pass} {
     set target [expr {min([reachable_target $pad_net], $ceiling)}]
   }
   set ::balance_dry 1
-  set clock_short [expr {[unbalance_pass $pad_net $partition_pins $band_latency $target $balance_step]
-    + [balance_pass $pad_net $partition_pins $band_latency $target $balance_step]}]
+  set clock_short [tcl::mathop::+ {*}[rebalance $pad_net $partition_pins $band_latency $target $balance_step]]
   set ::balance_dry 0
   lassign [arrival_ranges $::balance_arrivals] top_min top_max partition_min partition_max
   set electrical [electrical_misses]
@@ -171,22 +170,18 @@ for {set pass 1} {1} {incr pass} {
   # The clock first: leaf buffers whose loads see more than 0.2 ns at the
   # slow corner go up a size (sign-off's bar is 150 ps at typical), and then
   # every branch a step or more ahead of the target gets its buffers.
-  # A buffer adds less than a step where it drives one pin, so the balancing
-  # repeats on the new arrivals until no branch is a step early: on the
-  # first pass's extraction of the fifth routed chip, seven rounds took the
-  # top's sinks from 3.64 to 4.46 ns to 4.30 to 4.46 ns and the partitions
-  # from 3.43 to 3.61 ns to 4.32 to 4.36 ns, with 22 buffers out and 951 in.
+  # The balancing is counted once on this pass's extraction (rebalance in
+  # balance.tcl): a net whose pins change loses its extracted parasitics and
+  # reads as a wire of no length, so balancing again on the new arrivals in
+  # the same pass overshot. On a trial that did, seven rounds added 986
+  # buffers, and the next extraction put the partitions up to 0.24 ns after
+  # the target and some top sinks 0.6 ns before it. Each pass's extraction
+  # shows what is left for the next.
   set resized [size_clock_leaves $block 0.2]
-  set removed [unbalance_pass $pad_net $partition_pins $band_latency $target $balance_step]
-  set inserted 0
-  for {set round 1} {$round <= 10} {incr round} {
-    set added [balance_pass $pad_net $partition_pins $band_latency $target $balance_step]
-    incr inserted $added
-    if {!$added} break
-  }
+  lassign [rebalance $pad_net $partition_pins $band_latency $target $balance_step] removed inserted
   lassign [arrival_ranges [sink_arrivals $partition_pins $band_latency]] top_min top_max partition_min partition_max
-  utl::report [format "repair pass %d: %d clock leaf buffers sized up, %d balancing buffers out and %d in, in %d rounds; top %.3f to %.3f ns, partition registers %.3f to %.3f ns" \
-    $pass $resized $removed $inserted $round [expr {$top_min * 1e9}] [expr {$top_max * 1e9}] \
+  utl::report [format "repair pass %d: %d clock leaf buffers sized up, %d balancing buffers out and %d in; top %.3f to %.3f ns, partition registers %.3f to %.3f ns as the pass reads them" \
+    $pass $resized $removed $inserted [expr {$top_min * 1e9}] [expr {$top_max * 1e9}] \
     [expr {$partition_min * 1e9}] [expr {$partition_max * 1e9}]]
 
   # Slew, capacitance and fanout on the extracted routes: the clock gates'
