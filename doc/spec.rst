@@ -241,7 +241,11 @@ Clock budgets
 The OCV share follows from the insertion. At 4.5 ns with 3.0 ns common, 5% of
 the 1.5 ns that is not shared on each side is 0.15 ns, which fits the 0.2 ns
 allowed. At the 5.9 ns limit with only 0.4 ns common the same rule would take
-0.55 ns.
+0.55 ns. The layout has the short common trunk: the trunk that every sink
+shares ends at its first buffer, about 0.55 ns from the pad, where the
+partitions' branch and the top's regions part. With sinks near 4.2 ns the
+derates then take about 0.4 ns, and the nominal arrivals must lie within
+about 0.45 ns of each other, as the windows below set out.
 
 Core clock arrival windows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -251,45 +255,58 @@ below, and each group's arrivals at the slow corner, from the clock pad's
 own pin, early with the 5% early derate and late with the late one, must lie
 in its window. All windows lie inside one span of 0.8 ns, less the
 pessimism of the trunk that every sink shares (the pad cell and the first
-trunk buffer, about 0.06 ns), which no pair of sinks sees. The chip's tree
-balances every branch to one target ``T``: the latest nominal arrival after
-the tree is built, which is a partition's registers (their port's arrival
-plus the partition's own mean insertion of 1.92 ns). A branch gets balancing
-buffers in steps of 0.12 ns, so that every top sink's nominal arrival lies
-between ``T - 0.12`` and about ``T + 0.1`` ns. The windows follow from a
-target near 3.8 ns and a common trunk of 0.6 ns; the derates then widen each
-window by 5% of the part that is not common on each side.
+trunk buffer, about 0.06 ns), which no pair of sinks sees.
+
+The chip's tree is balanced twice, to one target ``T`` each time. The clock
+tree stage balances every branch on estimated wires to the latest nominal
+arrival after the tree is built, counting a partition's registers at its
+clock pin's arrival plus the partition's mean insertion as it stands in the
+chip, 1.65 ns (the partition's own report gives 1.92 ns behind the
+``sg13g2_buf_4`` that its constraints put on the clock port; in the chip the
+``sg13g2_buf_16`` trunk drives the pin with a sharper edge). On the
+extracted routes of the fifth routed chip (``runs/chip_route_7.rst``) that
+balance did not hold: the partitions arrived about 0.5 ns early and top
+branches spread from 0.4 ns early to 0.4 ns late against the estimate. The
+repair stage therefore balances again on the arrivals of each pass's
+extraction, to a target fixed at its first pass: the earliest that every
+sink can reach once the clock stage's balancing buffers above the latest
+sinks are taken out. A branch more than half a step after ``T`` loses such
+buffers, and a branch a step or more before it gains ``sg13g2_buf_4`` in
+steps of 0.125 ns, so that every sink's nominal arrival lies between
+``T - 0.125`` and ``T + 0.06`` ns once the passes have settled. ``T`` lies
+near 4.2 ns from the pad's own pin. The derates widen each window by 5% of
+the arrival on each side, less the common part.
 
 .. list-table::
    :header-rows: 1
 
    * - Sink group
      - Nominal arrival
-     - Window, slow, with OCV
+     - Window, slow, with OCV, at ``T`` = 4.2 ns
    * - partition registers
-     - ``T - 0.2`` to ``T`` (the partition's own spread, 0.18 ns)
-     - 3.45 to 3.96 ns
+     - mean between ``T - 0.125`` and ``T + 0.06``, spread 0.18 ns around it
+     - 3.79 to 4.57 ns
    * - partition SRAM clock pins
      - within a step of the partition registers' mean; no lead
-     - 3.45 to 3.96 ns
+     - 3.79 to 4.57 ns
    * - map bank clock pins
-     - ``T - 0.12`` to ``T + 0.1``
-     - 3.53 to 4.07 ns
+     - ``T - 0.125`` to ``T + 0.06``, no lead
+     - 3.87 to 4.47 ns
    * - bank pipelines, front end, link core side, receive, readout and control
-     - ``T - 0.12`` to ``T + 0.1``
-     - 3.53 to 4.07 ns
+     - ``T - 0.125`` to ``T + 0.06``
+     - 3.87 to 4.47 ns
 
-The span from 3.45 to 4.07 ns is 0.62 ns, or 0.56 ns less the common
-pessimism. No path in the partition needs an SRAM clock to lead its
-registers: its SRAM read data has the whole cycle, so the partition's tree
-delays each SRAM pin to its registers' mean. The map banks differ: their
-read data reaches ``stored_read_data`` 7.88 ns after the clock at the slow
-corner, and on the fifth routed chip (``runs/chip_route_7.rst``) bank 0's
-SRAM pins trailed that register by about 0.7 ns and missed setup by
-0.118 ns. The map bank window is therefore to become an SRAM lead entry,
-with that path as its reason; the table above does not have it yet. The clock report
-(``scripts/clock_report.tcl``) measures each group's early and late arrival
-on the final extracted routes and gives the chip-wide skew as the latest late
+The span from 3.79 to 4.57 ns is 0.78 ns, or 0.72 ns less the common
+pessimism. No path needs an SRAM clock to lead its registers. In the
+partition, the SRAM read data has the whole cycle, so the partition's tree
+delays each SRAM pin to its registers' mean. The map banks' read data
+reaches ``stored_read_data`` 7.88 ns after the clock at the slow corner,
+which fits the 9.708 ns cycle when the SRAM's clock does not trail the
+register's: on the fifth routed chip bank 0's SRAM pins trailed it by about
+0.7 ns and missed setup by 0.118 ns, and the balancing on the extraction puts
+both in one window. The clock report (``scripts/clock_report.tcl``) measures
+each group's early and late arrival on the final extracted routes, writes
+every sink's arrivals, and gives the chip-wide skew as the latest late
 arrival less the earliest early one, less the common pessimism.
 
 Host link timing
