@@ -464,8 +464,14 @@ set_false_path -to $link_outputs
 # The clock gates moved to their loads above leave their enable nets long
 # behind weak gates (a nand4_1 can drive a bank gate's enable across the
 # bank), which repair_timing can't mend on slew alone. Slew and capacitance
-# are repaired first.
+# are repaired first, with the test pins free: under func's case analysis
+# repair passes over the scan enable as a constant net, and the clock gates'
+# copies had left bank 1's gates' SCE at 3.67 ns here (4.23 ns extracted on
+# runs/chip_route_7.rst) against 2.51 ns.
+set test_pins [get_ports {test_mode scan_en scan_in[*]}]
+unset_case_analysis $test_pins
 repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 $test_pins
 repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin 0.1
 set_case_analysis 1 [get_ports test_mode]

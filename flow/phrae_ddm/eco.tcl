@@ -44,6 +44,7 @@ set ::balance_limit 16
 set balance_step 0.125e-9
 set ::balance_removal_step $balance_step
 set lanes [get_ports {adc_data0[*] adc_data1[*]}]
+set test_pins [get_ports {test_mode scan_en scan_in[*]}]
 set link_outputs [get_ports {host_tx_data[*]}]
 
 proc net_pins {net} {
@@ -189,7 +190,9 @@ for {set pass 1} {1} {incr pass} {
   # repair had sized for one gate (u_bank1's gates' SCE at 4.23 ns against
   # 2.51 ns on runs/chip_route_7.rst). One trial on that database repaired
   # all with 27 buffers and 6 resized cells.
+  unset_case_analysis $test_pins
   repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 $test_pins
 
   # Setup is repaired by sizing alone: buffering a routed net stopped on nets
   # whose rebuilt routes missed a pin (RSZ-0074). Hold buffers go in first.

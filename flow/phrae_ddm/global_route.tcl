@@ -107,7 +107,11 @@ set_false_path -to $link_outputs
 # The margins are wider than at placement: on the second routed pass the
 # extracted routes put 29 pins up to 21% over the 300 fF limit that these
 # parasitics had met with 20% to spare.
+# the test pins free, as at the clock tree
+set test_pins [get_ports {test_mode scan_en scan_in[*]}]
+unset_case_analysis $test_pins
 repair_design -slew_margin 30 -cap_margin 40
+set_case_analysis 0 $test_pins
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_pin_swap
 # Hold is repaired at the clock tree in both modes and again on the extracted
 # routes, where the clock's balancing moves it. Here, on global-route
