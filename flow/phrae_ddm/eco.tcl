@@ -43,6 +43,11 @@ set ::balance_cell sg13g2_buf_4
 set ::balance_limit 16
 set balance_step 0.125e-9
 set ::balance_removal_step $balance_step
+# The clock counts as settled with at most ten balancing buffers short, and
+# has at most two passes of its own, ahead of the timing passes.
+set clock_settled 10
+set clock_pass_limit 2
+set clock_passes 0
 set lanes [get_ports {adc_data0[*] adc_data1[*]}]
 set test_pins [get_ports {test_mode scan_en scan_in[*]}]
 set link_outputs [get_ports {host_tx_data[*]}]
@@ -137,12 +142,21 @@ for {set pass 1} {1} {incr pass} {
     $pass [expr {$top_min * 1e9}] [expr {$top_max * 1e9}] [expr {$partition_min * 1e9}] [expr {$partition_max * 1e9}] \
     [expr {$target * 1e9}] $clock_short]
   utl::report "repair pass $pass: $electrical slew, capacitance and fanout misses at the slow corner"
-  if {$setup >= 0 && $hold >= 0 && $shift_hold >= 0 && $antennas == 0 && $clock_short == 0 && $electrical == 0} break
+  if {$setup >= 0 && $hold >= 0 && $shift_hold >= 0 && $antennas == 0 && $clock_short <= $clock_settled && $electrical == 0} break
   if {$pass > $passes} {
     utl::warn FLW 43 "repair stopped at its limit of $passes passes"
     break
   }
-  if {$previous ne ""} {
+  # A pass that moves the clock repairs no timing: the timer reads the nets
+  # that the balancing changed as wires of no length, and on a trial that
+  # repaired hold in the same pass the hold buffers went onto bank 3's SRAM
+  # inputs, whose setup then missed by 1.06 ns on the next extraction.
+  set clock_pass [expr {$clock_short > $clock_settled && $clock_passes < $clock_pass_limit}]
+  if {$clock_pass} {
+    incr clock_passes
+    set previous ""
+  }
+  if {!$clock_pass && $previous ne ""} {
     lassign $previous last_setup last_hold last_shift_hold last_antennas last_clock_short last_electrical
     if {min($setup, 0) <= min($last_setup, 0) && min($hold, 0) <= min($last_hold, 0)
         && min($shift_hold, 0) <= min($last_shift_hold, 0) && $antennas >= $last_antennas
@@ -178,12 +192,16 @@ for {set pass 1} {1} {incr pass} {
   # buffers, and the next extraction put the partitions up to 0.24 ns after
   # the target and some top sinks 0.6 ns before it. Each pass's extraction
   # shows what is left for the next.
-  set resized [size_clock_leaves $block 0.2]
-  lassign [rebalance $pad_net $partition_pins $band_latency $target $balance_step] removed inserted
-  lassign [arrival_ranges [sink_arrivals $partition_pins $band_latency]] top_min top_max partition_min partition_max
-  utl::report [format "repair pass %d: %d clock leaf buffers sized up, %d balancing buffers out and %d in; top %.3f to %.3f ns, partition registers %.3f to %.3f ns as the pass reads them" \
-    $pass $resized $removed $inserted [expr {$top_min * 1e9}] [expr {$top_max * 1e9}] \
-    [expr {$partition_min * 1e9}] [expr {$partition_max * 1e9}]]
+  if {$clock_pass} {
+    set resized [size_clock_leaves $block 0.2]
+    lassign [rebalance $pad_net $partition_pins $band_latency $target $balance_step] removed inserted
+    lassign [arrival_ranges [sink_arrivals $partition_pins $band_latency]] top_min top_max partition_min partition_max
+    utl::report [format "repair pass %d, clock: %d clock leaf buffers sized up, %d balancing buffers out and %d in; top %.3f to %.3f ns, partition registers %.3f to %.3f ns as the pass reads them" \
+      $pass $resized $removed $inserted [expr {$top_min * 1e9}] [expr {$top_max * 1e9}] \
+      [expr {$partition_min * 1e9}] [expr {$partition_max * 1e9}]]
+  } else {
+    utl::report "repair pass $pass, timing"
+  }
 
   # Slew, capacitance and fanout on the extracted routes: the clock gates'
   # copies lengthen the scan enable's nets, whose repeaters the placement's
@@ -196,23 +214,25 @@ for {set pass 1} {1} {incr pass} {
 
   # Setup is repaired by sizing alone: buffering a routed net stopped on nets
   # whose rebuilt routes missed a pin (RSZ-0074). Hold buffers go in first.
-  set_false_path -from $lanes
-  set_false_path -to $link_outputs
-  repair_timing -hold -hold_margin $::env(PHRAE_DDM_ECO_HOLD_MARGIN) -verbose
-  repair_timing -setup -setup_margin $::env(PHRAE_DDM_ECO_SETUP_MARGIN) -sequence "sizeup,swap" -verbose
+  if {!$clock_pass} {
+    set_false_path -from $lanes
+    set_false_path -to $link_outputs
+    repair_timing -hold -hold_margin $::env(PHRAE_DDM_ECO_HOLD_MARGIN) -verbose
+    repair_timing -setup -setup_margin $::env(PHRAE_DDM_ECO_SETUP_MARGIN) -sequence "sizeup,swap" -verbose
 
-  # In shift the test clock muxes put every register on the core clock, and the
-  # synchronizers' hold, which func leaves to its exceptions between clocks, is
-  # timed. The shift constraints' case analysis on top of func's leaves those
-  # paths on one clock, so hold is repaired once more with it; setup is then
-  # judged at the core clock's func period, which only makes the repair warier.
-  set_case_analysis 1 [get_ports test_mode]
-  set_case_analysis 1 [get_ports scan_en]
-  repair_timing -hold -hold_margin $::env(PHRAE_DDM_ECO_HOLD_MARGIN) -verbose
-  set_case_analysis 0 [get_ports test_mode]
-  set_case_analysis 0 [get_ports scan_en]
-  unset_path_exceptions -from $lanes
-  unset_path_exceptions -to $link_outputs
+    # In shift the test clock muxes put every register on the core clock, and the
+    # synchronizers' hold, which func leaves to its exceptions between clocks, is
+    # timed. The shift constraints' case analysis on top of func's leaves those
+    # paths on one clock, so hold is repaired once more with it; setup is then
+    # judged at the core clock's func period, which only makes the repair warier.
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 1 [get_ports scan_en]
+    repair_timing -hold -hold_margin $::env(PHRAE_DDM_ECO_HOLD_MARGIN) -verbose
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+    unset_path_exceptions -from $lanes
+    unset_path_exceptions -to $link_outputs
+  }
 
   # Diodes at global routing protect the global routes, and the detailed
   # routes then climb elsewhere, mostly on the bank clock trees' Metal4. Each
