@@ -154,8 +154,8 @@ for {set pass 1} {1} {incr pass} {
   set clock_pass [expr {$clock_short > $clock_settled && $clock_passes < $clock_pass_limit}]
   if {$clock_pass} {
     incr clock_passes
-    set previous ""
   }
+  # a timing pass is judged against the timing pass before it
   if {!$clock_pass && $previous ne ""} {
     lassign $previous last_setup last_hold last_shift_hold last_antennas last_clock_short last_electrical
     if {min($setup, 0) <= min($last_setup, 0) && min($hold, 0) <= min($last_hold, 0)
@@ -165,7 +165,11 @@ for {set pass 1} {1} {incr pass} {
       break
     }
   }
-  set previous $found
+  if {$clock_pass} {
+    set previous ""
+  } else {
+    set previous $found
+  }
 
   set before {}
   foreach net [$block getNets] {
@@ -260,6 +264,57 @@ for {set pass 1} {1} {incr pass} {
     }
   }
   check_placement -verbose
+
+  # Every new or moved cell must have access to its pins: in a trial pass
+  # the router stopped the stage with DRT-0073 on two of repair_design's
+  # buffers. The access is checked in a session of its own (access.tcl), and
+  # a cell without it moves 20 um along its row, the others held, up to
+  # three times.
+  for {set attempt 1} {1} {incr attempt} {
+    set access_log $build/logs/5_3_eco_access_${pass}_$attempt.log
+    write_db $build/5_3_eco_access.odb
+    catch {exec env ACCESS_ODB=$build/5_3_eco_access.odb \
+      openroad -exit -no_init -no_splash -threads $::env(PHRAE_DDM_ROUTE_THREADS) \
+      $::env(PHRAE_DDM_FLOW)/access.tcl > $access_log 2>@1}
+    set access_file [open $access_log]
+    set access_text [read $access_file]
+    close $access_file
+    set blocked {}
+    foreach {- name} [regexp -all -inline {No access point for (\S+)/\S+} $access_text] {
+      set inst [$block findInst [string map {\\ {}} $name]]
+      if {$inst eq "NULL"} {
+        utl::error FLW 47 "pin access: no cell $name in the database"
+      }
+      if {$inst ni $blocked} { lappend blocked $inst }
+    }
+    if {![llength $blocked]} {
+      if {![regexp -line {^pin access: complete$} $access_text]} {
+        utl::error FLW 48 "pin access check ended without a verdict, log $access_log"
+      }
+      break
+    }
+    if {$attempt > 3} {
+      utl::error FLW 49 "pin access: [llength $blocked] cells still without access after three moves"
+    }
+    utl::report "repair pass $pass: [llength $blocked] cells without pin access moved: [lmap inst $blocked {$inst getName}]"
+    set held {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $blocked} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      }
+    }
+    foreach inst $blocked {
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {$x + ($attempt % 2 ? 20000 : -40000)}] $y
+    }
+    detailed_placement -max_displacement {1500 1500}
+    foreach inst $held {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+  }
+  file delete $build/5_3_eco_access.odb
 
   # only the nets that the pass changed lose their detailed wires
   set changed 0
