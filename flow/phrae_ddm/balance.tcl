@@ -55,6 +55,7 @@ proc branch_latest {net arrivals} {
 # input pin, since a map bank's origin is 380 um from its clock pins. With
 # ::balance_dry set, the buffers are only counted.
 set ::balance_dry 0
+set ::balance_remove 0
 proc balance_branch {net target step} {
   foreach iterm [$net getITerms] {
     if {![info exists ::branch($iterm)]} continue
@@ -75,8 +76,11 @@ proc balance_branch {net target step} {
       }
       lassign [$iterm getAvgXY] found x y
       for {set buffer 0} {$buffer < $count} {incr buffer} {
+        # The net's name differs from the buffer's: the extraction's names of
+        # a net and an instance of one name left the net without parasitics
+        # when the repair stage read them back.
         insert_buffer -buffer_cell $::balance_cell -load_pins $pin -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-          -buffer_name clock_balance -net_name clock_balance
+          -buffer_name clock_balance -net_name clock_balance_net
         incr ::balance_inserted
       }
     } elseif {![dict exists $::balance_arrivals $iterm]} {
@@ -245,8 +249,11 @@ proc sinks_below {net} {
 proc rebalance {pad_net partition_pins band_latency target step} {
   set ::balance_arrivals [sink_arrivals $partition_pins $band_latency]
   array unset ::branch
-  branch_latest $pad_net $::balance_arrivals
-  set removed [unbalance_branch $pad_net $target $step]
+  set removed 0
+  if {$::balance_remove} {
+    branch_latest $pad_net $::balance_arrivals
+    set removed [unbalance_branch $pad_net $target $step]
+  }
   array unset ::branch
   branch_latest $pad_net $::balance_arrivals
   set ::balance_inserted 0

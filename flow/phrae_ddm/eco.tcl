@@ -31,9 +31,11 @@ set passes $::env(PHRAE_DDM_ECO_PASSES)
 # (runs/chip_route_7.rst). Each pass therefore balances again on the
 # arrivals of its own extraction before it repairs timing, since the new
 # clock buffers move both. The target, fixed at the first pass, is the
-# earliest that every sink can reach once the clock stage's balancing
-# buffers above the latest ones are taken out; branches later than it lose
-# such buffers and earlier ones gain them.
+# latest sink, and branches earlier than it gain buffers. Taking out the
+# clock stage's balancing buffers above late branches, to lower the target,
+# was tried and is left off (::balance_remove): the buffers had stood apart
+# from their loads, and taking out four took the filter bank's tree 1.1 ns
+# earlier rather than 0.5 ns (runs/chip_eco_3.rst).
 source $::env(PHRAE_DDM_FLOW)/balance.tcl
 set pad_net [[[$block findInst u_pad_south_core_clk] findITerm p2c] getNet]
 set partition_pins [partition_clock_pins $block]
@@ -127,8 +129,8 @@ for {set pass 1} {1} {incr pass} {
   set found [misses]
   lassign $found setup hold shift_hold antennas
   if {$pass == 1} {
-    set ::balance_arrivals [sink_arrivals $partition_pins $band_latency]
-    set target [expr {min([reachable_target $pad_net], $ceiling)}]
+    lassign [arrival_ranges [sink_arrivals $partition_pins $band_latency]] - top_max - partition_max
+    set target [expr {min(max($top_max, $partition_max), $ceiling)}]
   }
   set ::balance_dry 1
   set clock_short [tcl::mathop::+ {*}[rebalance $pad_net $partition_pins $band_latency $target $balance_step]]
