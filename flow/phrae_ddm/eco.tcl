@@ -240,15 +240,6 @@ for {set pass 1} {1} {incr pass} {
     unset_path_exceptions -to $link_outputs
   }
 
-  # Diodes at global routing protect the global routes, and the detailed
-  # routes then climb elsewhere, mostly on the bank clock trees' Metal4. Each
-  # pass puts diodes on what the detailed routes give.
-  # A diode that the repair's own legalizer can't place (DPL-0036) ends the
-  # round, not the stage; the pass then reroutes what it has.
-  if {[catch {repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10} message]} {
-    utl::warn FLW 45 "antenna repair in pass $pass stopped: $message"
-  }
-
   # Cells already placed are LOCKED through legalization, so that only the
   # repair's new and resized cells move and the rest keep the places that the
   # extraction was made on.
@@ -267,11 +258,25 @@ for {set pass 1} {1} {incr pass} {
   }
   check_placement -verbose
 
-  # Every new or moved cell must have access to its pins: in a trial pass
-  # the router stopped the stage with DRT-0073 on two of repair_design's
-  # buffers. The access is checked in a session of its own (access.tcl), and
-  # a cell without it moves 20 um along its row, the others held, up to
-  # three times.
+  # Diodes at global routing protect the global routes, and the detailed
+  # routes then climb elsewhere, mostly on the bank clock trees' Metal4. Each
+  # pass puts diodes on what the detailed routes give.
+  # A diode that the repair's own legalizer can't place (DPL-0036) ends the
+  # round, not the stage; the pass then reroutes what it has. It runs after
+  # the legalization above: it takes the pin access of every cell, and on
+  # two trials it stopped the stage from a worker thread (DRT-0073) on
+  # repair_design's new buffers, which stood where the repair had put them,
+  # off the rows.
+  if {[catch {repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10} message]} {
+    utl::warn FLW 45 "antenna repair in pass $pass stopped: $message"
+  }
+
+  check_placement -verbose
+
+  # Every cell must have access to its pins before the pass's routing, which
+  # would stop the stage in the same way. The access is checked in a session
+  # of its own (access.tcl), and a cell without it moves 20 um along its
+  # row, the others held, up to three times.
   for {set attempt 1} {1} {incr attempt} {
     set access_log $build/logs/5_3_eco_access_${pass}_$attempt.log
     write_db $build/5_3_eco_access.odb
