@@ -354,34 +354,34 @@ for {set pass 1} {1} {incr pass} {
     detailed_route {*}$route_args
   }
   # A net that the router leaves without wires, with no violation reported,
-  # gets its global route again and one more routing; the stage stops if
-  # any is still left. Pass 2 of the sixth pass's third run of the stage
-  # ended here with no record of which nets they were.
+  # gets a global route from a whole new global routing and one more
+  # routing, as a signal net at the second try; the stage stops if any is
+  # still left. The sixth pass's third run of the stage stopped here on the
+  # 86 balancing nets of its second pass, clock nets from insert_buffer that
+  # the incremental global routing had left without guides, while the 78 of
+  # its first pass had been routed; an incremental round on them alone
+  # routed none.
   for {set retry 1} {![design_is_routed]} {incr retry} {
     set unrouted {}
     foreach net [$block getNets] {
       if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
       if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-      lappend unrouted [$net getName]
+      lappend unrouted $net
     }
-    utl::report "repair pass $pass: [llength $unrouted] nets without wires: [lrange $unrouted 0 19]"
+    utl::report "repair pass $pass: [llength $unrouted] nets without wires: [lmap net [lrange $unrouted 0 19] {$net getName}]"
     if {$retry > 2} {
       utl::error FLW 42 "the design has unrouted nets after repair pass $pass"
     }
-    global_route -start_incremental
-    foreach name $unrouted {
-      set net [$block findNet $name]
-      # a change of the net's pins marks it for the incremental router
-      set iterm [lindex [$net getITerms] end]
-      if {$iterm ne ""} {
-        $iterm disconnect
-        $iterm connect $net
+    if {$retry == 2} {
+      foreach net $unrouted {
+        $net setSigType SIGNAL
       }
     }
-    global_route -end_incremental -allow_congestion
+    global_route -allow_congestion
     detailed_route {*}$route_args
   }
 }
+
 check_antennas -report_file $build/reports/5_3_eco_antennas.rpt
 
 foreach net [$block getNets] {
