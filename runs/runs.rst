@@ -284,3 +284,14 @@ area without macros.
      - drc not run; lvs clean
      - as chip_route_7
      - chip_signoff_3.rst
+   * - chip_eco_3
+     - phrae_ddm
+     - d52b622 to e630cf2 (repair stage only)
+     - repair stage trials on routed databases, none to its end
+     - -1.195 (core, pass 2, before timing repair)
+     - -
+     - -0.189 (core, pass 2)
+     - 782 at the sixth pass's first global route (north channel)
+     - not routed to the end
+     - as chip_route_7, plus balancing buffers
+     - chip_eco_3.rst

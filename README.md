@@ -36,7 +36,15 @@ capacitance on 6, and 8 clock pins are over the typical corner's slew bar.
 Its sign-off run (`runs/chip_signoff_3.rst`) left out drc, which took 2 hours
 20 minutes on the fourth pass, and the RTL-only bench, coverage and mutant
 checks that CI runs; it is a partial run, not a sign-off. No whole `make
-signoff` from an empty build folder has been run at one commit. The table
+signoff` from an empty build folder has been run at one commit.
+
+Since the fifth pass the flow balances the core clock again on the
+extracted routes, in the repair stage, repairs the scan enable's slew at the
+clock tree, and checks pin access before each of the repair stage's
+routings (`runs/chip_eco_3.rst`). The trials of those changes on the fifth
+and sixth passes' routed databases are recorded there; no sixth pass has
+reached its final database, so the figures below are still the fifth
+pass's. The table
 gives the targets of the specification against what has been measured,
 with the run that measured each figure. Figures marked "estimate" rest on
 wires estimated from placement; the others come from extracted parasitics.
