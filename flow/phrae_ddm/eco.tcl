@@ -46,9 +46,10 @@ set ::balance_limit 16
 set balance_step 0.125e-9
 set ::balance_removal_step $balance_step
 # The clock counts as settled with at most ten balancing buffers short, and
-# has at most two passes of its own, ahead of the timing passes.
+# has at most three passes of its own, ahead of the timing passes: after two
+# on the sixth pass the chip-wide skew was 0.815 ns with 152 buffers short.
 set clock_settled 10
-set clock_pass_limit 2
+set clock_pass_limit 3
 set clock_passes 0
 set lanes [get_ports {adc_data0[*] adc_data1[*]}]
 set test_pins [get_ports {test_mode scan_en scan_in[*]}]
@@ -270,7 +271,6 @@ for {set pass 1} {1} {incr pass} {
   if {[catch {repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10} message]} {
     utl::warn FLW 45 "antenna repair in pass $pass stopped: $message"
   }
-
   check_placement -verbose
 
   # Every cell must have access to its pins before the pass's routing, which

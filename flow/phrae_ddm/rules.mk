@@ -11,9 +11,9 @@ PHRAE_DDM_ROUTE_THREADS := 12
 # the repair had reckoned, in two trials with 0.1 and 0.05 (runs/chip_eco_1.rst)
 PHRAE_DDM_ECO_SETUP_MARGIN ?= 0.2
 PHRAE_DDM_ECO_HOLD_MARGIN ?= 0.1
-# repair passes, each with its own routing and extraction: up to two that
+# repair passes, each with its own routing and extraction: up to three that
 # balance the clock on the extraction, then those that repair timing
-PHRAE_DDM_ECO_PASSES ?= 4
+PHRAE_DDM_ECO_PASSES ?= 5
 
 # mean insertion of the partition's own tree at the slow corner, as it stands in
 # the chip: 1.65 ns from the partition's clock pin to its registers' mean on
