@@ -273,7 +273,10 @@ sink can reach once the clock stage's balancing buffers above the latest
 sinks are taken out. A branch more than half a step after ``T`` loses such
 buffers, and a branch a step or more before it gains ``sg13g2_buf_4`` in
 steps of 0.125 ns, so that every sink's nominal arrival lies between
-``T - 0.125`` and ``T + 0.06`` ns once the passes have settled. ``T`` lies
+``T - 0.125`` and ``T + 0.06`` ns once the passes have settled. On the
+sixth routed chip (``runs/chip_route_8.rst``) two such passes left the
+groups between 3.54 and 4.41 ns with OCV, 0.815 ns less the common
+pessimism, with bank 3's pipeline 0.3 ns early; the stage now allows three. ``T`` lies
 near 4.2 ns from the pad's own pin. The derates widen each window by 5% of
 the arrival on each side, less the common part.
 

@@ -295,3 +295,14 @@ area without macros.
      - not routed to the end
      - as chip_route_7, plus balancing buffers
      - chip_eco_3.rst
+   * - chip_route_8
+     - phrae_ddm
+     - c9411e0 (to the routing), 72e94aa (repair stage)
+     - GDS, extracted; partial sign-off (antenna, electrical, slack, clocks)
+     - -1.028 (lane capture only)
+     - -
+     - -0.443 (lane capture), -0.142 (shift, scan_in[0] into u_band0)
+     - 782 at the first global route, in the north channel
+     - 0 (router); 1 antenna net
+     - die 18,755,875 um2
+     - chip_route_8.rst

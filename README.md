@@ -13,7 +13,7 @@ link.
 
 ![Chip after routing](doc/images/phrae_ddm_routed.png)
 
-The routed chip (`runs/chip_route_7.rst`): four partitions in a row, map
+The routed chip (`runs/chip_route_8.rst`): four partitions in a row, map
 banks north and south of them, the lane capture and filter bank along the
 west pads, the link along the east pads and the pad ring around.
 
@@ -38,13 +38,23 @@ Its sign-off run (`runs/chip_signoff_3.rst`) left out drc, which took 2 hours
 checks that CI runs; it is a partial run, not a sign-off. No whole `make
 signoff` from an empty build folder has been run at one commit.
 
-Since the fifth pass the flow balances the core clock again on the
-extracted routes, in the repair stage, repairs the scan enable's slew at the
-clock tree, and checks pin access before each of the repair stage's
-routings (`runs/chip_eco_3.rst`). The trials of those changes on the fifth
-and sixth passes' routed databases are recorded there; no sixth pass has
-reached its final database, so the figures below are still the fifth
-pass's. The table
+The sixth pass (`runs/chip_route_8.rst`, repair stage at 72e94aa) balances
+the core clock again on the extracted routes in the repair stage, repairs the
+scan enable's slew at the clock tree, and checks pin access before each of
+the repair stage's routings (trials in `runs/chip_eco_3.rst`). On its final
+database:
+- chip-wide core clock skew fell from 1.431 to 0.815 ns, against 0.8 ns;
+- slew and capacitance pass;
+- func setup and hold miss only on the lane capture; bank 0's read data now
+  passes;
+- new misses: shift hold of -0.142 ns from a scan input into partition 0,
+  one antenna net (ratio 224.4), and 7 clock pins over the typical corner's
+  slew bar;
+- the channels hold two cells other than repeaters.
+
+Only antenna, electrical, slack and clocks of sign-off were run on it, with
+the clock report and the channel check. The rows of the table that name
+`chip_route_7.rst` were not measured again. The table
 gives the targets of the specification against what has been measured,
 with the run that measured each figure. Figures marked "estimate" rest on
 wires estimated from placement; the others come from extracted parasitics.
@@ -59,10 +69,10 @@ wires estimated from placement; the others come from extracted parasitics.
 | partition sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 checks, at the measured outline | `runs/band_signoff_3.rst` (commit 22f9ff3), `runs/signoff.csv` |
 | chip sign-off, whole run | SIGNOFF PASS | not run on the fifth pass; its partial run (drc, bench, coverage and mutants left out) ended SIGNOFF FAIL on a stale antenna row and on a goal that needs the bench, open on slack, electrical and clocks; lvs, gatesim, equiv, rtl, routing, power and ir pass | `runs/chip_signoff_3.rst`; whole run on the fourth pass: SIGNOFF FAIL, `runs/chip_signoff_2.rst` |
 | partition setup and hold, both modes, three corners | no violation | setup +0.177 ns (func, slow), +14.26 ns (shift); hold +0.060 ns (fast) | `runs/band_signoff_3.rst` |
-| chip setup and hold, both modes | no violation | func setup -0.118 ns (slow, 6 endpoints of bank 0's SRAM read data) besides the lane capture; hold passes in func and shift (+0.092 ns fast, flow); -1.085 ns setup on the fourth pass | `runs/chip_route_7.rst`, `make phrae_ddm-timing`, `runs/chip_signoff_3.rst` |
+| chip setup and hold, both modes | no violation | sixth pass, sign-off's own timing: func setup and hold miss only on the lane capture; shift hold -0.142 ns (fast) from scan_in[0] into u_band0, 4 endpoints (`runs/chip_route_8.rst`). Fifth pass, flat: func setup -0.118 ns (slow, 6 endpoints of bank 0's SRAM read data) besides the lane capture; hold passes in func and shift (+0.092 ns fast, flow); -1.085 ns setup on the fourth pass | `runs/chip_route_7.rst`, `make phrae_ddm-timing`, `runs/chip_signoff_3.rst` |
 | partition clock tree (0.3 ns of the chip's skew) | about 2 ns, at most 0.3 ns spread, SRAM pins counted | 1.920 ns mean, 0.180 ns spread, slow; SRAM pins at 1.938 and 1.941 ns | `runs/band_signoff_3.rst`, `runs/band_route_4.rst` |
-| core_clk insertion, pad to any sink, flat with OCV | at most 5.9 ns | 4.411 ns (4.070 ns on the fourth pass) | `runs/chip_route_7.rst` |
-| core_clk skew, chip-wide, flat with OCV | at most 0.8 ns | 1.431 ns, after 0.056 ns of common trunk pessimism removed (1.479 ns on the fourth pass) | `runs/chip_route_7.rst` |
+| core_clk insertion, pad to any sink, flat with OCV | at most 5.9 ns | 4.405 ns (4.411 ns on the fifth pass) | `runs/chip_route_8.rst` |
+| core_clk skew, chip-wide, flat with OCV | at most 0.8 ns | 0.815 ns, after 0.051 ns of common trunk pessimism removed (1.431 ns on the fifth pass) | `runs/chip_route_8.rst` |
 | lane clock insertion | at most 3.5 ns | 1.971 and 1.808 ns | `runs/chip_route_7.rst` |
 | per-lane skew, clock minus data | at most 0.4 ns at each corner | 0.259 and 0.244 ns slow, 0.137 and 0.123 ns fast (0.424 ns for lane 0 at slow on the fourth pass) | `runs/chip_route_7.rst` |
 | lane capture slack (design review R1) | no violation | design 3: setup -0.984 and -0.837 ns slow, hold -0.332 and -0.438 ns fast; data window needed 5.716 and 5.675 ns across both corners against 4.4 ns | `runs/chip_route_7.rst`, `runs/lane_capture_3.rst` |
@@ -74,7 +84,7 @@ wires estimated from placement; the others come from extracted parasitics.
 | die area (goals at RTL freeze) | partition at most 1,800,000 um2, chip at most 19,000,000 um2 | partition 1,777,706 um2 (1088.64 x 1632.96 um); chip 18,755,875 um2 (5675 x 3305 um) | `runs/band_signoff_3.rst`, `runs/chip_route_7.rst` |
 | partition instances | 17,000 first estimate, 29,000 corrected plan | 28,883 placed, 31,931 final at LAGS = 24 | `runs/band_sizing.rst`, `runs/band_signoff_3.rst` |
 | top instances | 15,000 first estimate, 38,000 corrected plan | 38,104 placed | `runs/chip_place_1.rst` |
-| partition channels | at most 40 um, plain | 40 um; repeaters only but one clock gate 2.25 um inside a channel's end (26 flops, 12 tie cells and 3 clock gates on the fourth pass) | `make phrae_ddm-floorplan-check` on `runs/chip_route_7.rst` |
+| partition channels | at most 40 um, plain | 40 um; repeaters only but two cells on the sixth pass (bank 0's clock gate on the row that straddles a channel's edge, a nand2_1); one clock gate on the fifth, 26 flops, 12 tie cells and 3 clock gates on the fourth | `make phrae_ddm-floorplan-check` on `runs/chip_route_8.rst` |
 | scan shift through every chain | every chain returns its pattern | partition 2 of 2; chip 10 of 10 on the fifth routed pass | `make scan-shift-band`, `make scan-shift-chip` on `runs/chip_route_7.rst` |
 | four-state control outputs after reset | never unknown | 68 checks pass | `make fourstate`, commit 17fa11b |
 
