@@ -115,3 +115,27 @@ other cell held, ``clear_channels`` moved both to the row wholly below, and
 legalization put them back on their old sites, the nearest free ones. The
 soft channel blockage does not bar the legalizer. Keeping them out needs the
 channel's sites closed to the legalizer at that step. This is not done yet.
+
+Flat timing and lane report
+---------------------------
+
+``make phrae_ddm-flat-timing`` and ``make phrae_ddm-lane-report`` (through
+``flow/phrae_ddm/scripts.mk``), run after the checks above:
+
+.. code-block:: text
+
+   pass  flat func slow setup core_clk: WNS 0.159 ns, TNS 0.000 ns, 0 of 58392 endpoints violating
+   FAIL  flat func slow setup adc_clk0 capture: WNS -1.028 ns, TNS -7.724 ns, 8 of 8 endpoints violating
+   FAIL  flat func slow setup adc_clk1 capture: WNS -0.866 ns, TNS -6.214 ns, 8 of 8 endpoints violating
+   FAIL  flat func fast hold adc_clk0 capture: WNS -0.316 ns, TNS -2.219 ns, 8 of 8 endpoints violating
+   FAIL  flat func fast hold adc_clk1 capture: WNS -0.443 ns, TNS -3.140 ns, 8 of 8 endpoints violating
+   FAIL  flat shift fast hold core_clk: WNS -0.181 ns, TNS -0.552 ns, 7 of 55922 endpoints violating
+   pass  lane 0 skew, slow: 0.209 ns, limit 0.400 ns
+   pass  lane 1 skew, slow: 0.268 ns, limit 0.400 ns
+   pass  lane 0 skew, fast: 0.119 ns, limit 0.400 ns
+   pass  lane 1 skew, fast: 0.123 ns, limit 0.400 ns
+
+Flat func timing passes besides the lane capture, which stays R1's listed
+miss. The shift hold miss is the same path that sign-off reports, from
+``scan_in[0]`` to partition 0's first scan flop (``u_drain.res_data[0]``).
+Scan shift, hand-off and the rest of sign-off were not run on this pass.
