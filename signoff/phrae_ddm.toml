@@ -11,6 +11,13 @@ synth = "$build/1_synth.v"
 odb = "$build/6_final.odb"
 gds = "$build/6_final.gds"
 
+# The kit's extra rules are left out, as a release run leaves them out over
+# 10,000 cells. With them, drc ended last in the fourth routed pass's whole
+# run (runs/chip_signoff_2.rst), 8,404 s in and 4,409 s after lvs. The
+# partition's own sign-off runs them.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/phrae_ddm/func.sdc"]

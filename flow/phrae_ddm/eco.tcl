@@ -65,6 +65,41 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
+# nets whose pins changed since a snapshot of net_pins lose their detailed
+# wires; returns how many changed
+proc destroy_changed_wires {before} {
+  set changed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} continue
+    incr changed
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  return $changed
+}
+
+# Shift on top of func's constraints: the test pins' case analysis as the
+# shift constraints set it, and the scan inputs free, with the tester's
+# strobe at the core clock's edge as there. func holds the scan inputs at 0,
+# so with that alone the paths from them were never timed: the sixth routed
+# chip's repair stage read shift hold at +0.076 ns, and sign-off found
+# -0.142 ns from scan_in[0] into partition 0 (runs/chip_route_8.rst).
+set scan_inputs [get_ports {scan_in[*]}]
+set_input_delay -clock core_clk 0.0 $scan_inputs
+proc enter_shift {} {
+  set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 1 [get_ports scan_en]
+  unset_case_analysis $::scan_inputs
+}
+proc leave_shift {} {
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 $::scan_inputs
+}
+
 # worst slack of the core and link clocks in func, and of hold in shift
 proc misses {} {
   global lanes
@@ -76,14 +111,12 @@ proc misses {} {
       set hold [expr {min($hold, [lindex [slack_of min $corner -to [get_clocks $clock]] 0])}]
     }
   }
-  set_case_analysis 1 [get_ports test_mode]
-  set_case_analysis 1 [get_ports scan_en]
+  enter_shift
   set shift_hold 1e9
   foreach corner {slow fast} {
     set shift_hold [expr {min($shift_hold, [lindex [slack_of min $corner -to [get_clocks core_clk]] 0])}]
   }
-  set_case_analysis 0 [get_ports test_mode]
-  set_case_analysis 0 [get_ports scan_en]
+  leave_shift
   return [list $setup $hold $shift_hold [check_antennas]]
 }
 
@@ -111,8 +144,6 @@ foreach {layer adjustment} {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# The database keeps no global routes, and the incremental router needs them.
-global_route -allow_congestion
 set_thread_count $::env(PHRAE_DDM_ROUTE_THREADS)
 set previous ""
 for {set pass 1} {1} {incr pass} {
@@ -187,11 +218,13 @@ for {set pass 1} {1} {incr pass} {
       dict set before_masters [$inst getName] [[$inst getMaster] getName]
     }
   }
-  global_route -start_incremental
 
   # The clock first: leaf buffers whose loads see more than 0.2 ns at the
-  # slow corner go up a size (sign-off's bar is 150 ps at typical), and then
-  # every branch a step or more ahead of the target gets its buffers.
+  # slow corner go up a size (sign-off's bar is 150 ps at typical), loads
+  # that a long wire leaves over 0.19 ns get a buffer of their own
+  # (repeat_clock_wires), and then every branch a step or more ahead of the
+  # target gets its buffers, counted on the arrivals from before the
+  # repeaters.
   # The balancing is counted once on this pass's extraction (rebalance in
   # balance.tcl): a net whose pins change loses its extracted parasitics and
   # reads as a wire of no length, so balancing again on the new arrivals in
@@ -201,10 +234,12 @@ for {set pass 1} {1} {incr pass} {
   # shows what is left for the next.
   if {$clock_pass} {
     set resized [size_clock_leaves $block 0.2]
-    lassign [rebalance $pad_net $partition_pins $band_latency $target $balance_step] removed inserted
+    set arrivals [sink_arrivals $partition_pins $band_latency]
+    set repeated [repeat_clock_wires $block 0.19]
+    lassign [rebalance $pad_net $partition_pins $band_latency $target $balance_step $arrivals] removed inserted
     lassign [arrival_ranges [sink_arrivals $partition_pins $band_latency]] top_min top_max partition_min partition_max
-    utl::report [format "repair pass %d, clock: %d clock leaf buffers sized up, %d balancing buffers out and %d in; top %.3f to %.3f ns, partition registers %.3f to %.3f ns as the pass reads them" \
-      $pass $resized $removed $inserted [expr {$top_min * 1e9}] [expr {$top_max * 1e9}] \
+    utl::report [format "repair pass %d, clock: %d clock leaf buffers sized up, %d long clock wires buffered, %d balancing buffers out and %d in; top %.3f to %.3f ns, partition registers %.3f to %.3f ns as the pass reads them" \
+      $pass $resized $repeated $removed $inserted [expr {$top_min * 1e9}] [expr {$top_max * 1e9}] \
       [expr {$partition_min * 1e9}] [expr {$partition_max * 1e9}]]
   } else {
     utl::report "repair pass $pass, timing"
@@ -232,11 +267,9 @@ for {set pass 1} {1} {incr pass} {
     # timed. The shift constraints' case analysis on top of func's leaves those
     # paths on one clock, so hold is repaired once more with it; setup is then
     # judged at the core clock's func period, which only makes the repair warier.
-    set_case_analysis 1 [get_ports test_mode]
-    set_case_analysis 1 [get_ports scan_en]
+    enter_shift
     repair_timing -hold -hold_margin $::env(PHRAE_DDM_ECO_HOLD_MARGIN) -verbose
-    set_case_analysis 0 [get_ports test_mode]
-    set_case_analysis 0 [get_ports scan_en]
+    leave_shift
     unset_path_exceptions -from $lanes
     unset_path_exceptions -to $link_outputs
   }
@@ -244,32 +277,23 @@ for {set pass 1} {1} {incr pass} {
   # Cells already placed are LOCKED through legalization, so that only the
   # repair's new and resized cells move and the rest keep the places that the
   # extraction was made on.
+  # Cells other than repeaters in a channel, from any stage, move out too.
+  set offenders [channel_offenders $block]
   foreach inst $locked {
     set name [$inst getName]
-    if {[dict exists $before_masters $name] && [dict get $before_masters $name] eq [[$inst getMaster] getName]} {
+    if {[dict exists $before_masters $name] && [dict get $before_masters $name] eq [[$inst getMaster] getName]
+        && $inst ni $offenders} {
       $inst setPlacementStatus LOCKED
     }
   }
   clear_channels $block
+  harden_channels $block
   detailed_placement -max_displacement {1500 1500}
+  soften_channels $block
   foreach inst $locked {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
       $inst setPlacementStatus PLACED
     }
-  }
-  check_placement -verbose
-
-  # Diodes at global routing protect the global routes, and the detailed
-  # routes then climb elsewhere, mostly on the bank clock trees' Metal4. Each
-  # pass puts diodes on what the detailed routes give.
-  # A diode that the repair's own legalizer can't place (DPL-0036) ends the
-  # round, not the stage; the pass then reroutes what it has. It runs after
-  # the legalization above: it takes the pin access of every cell, and on
-  # two trials it stopped the stage from a worker thread (DRT-0073) on
-  # repair_design's new buffers, which stood where the repair had put them,
-  # off the rows.
-  if {[catch {repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10} message]} {
-    utl::warn FLW 45 "antenna repair in pass $pass stopped: $message"
   }
   check_placement -verbose
 
@@ -315,7 +339,9 @@ for {set pass 1} {1} {incr pass} {
       lassign [$inst getLocation] x y
       $inst setLocation [expr {$x + ($attempt % 2 ? 20000 : -40000)}] $y
     }
+    harden_channels $block
     detailed_placement -max_displacement {1500 1500}
+    soften_channels $block
     foreach inst $held {
       $inst setPlacementStatus PLACED
     }
@@ -323,19 +349,28 @@ for {set pass 1} {1} {incr pass} {
   }
   file delete $build/5_3_eco_access.odb
 
-  # only the nets that the pass changed lose their detailed wires
-  set changed 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} continue
-    incr changed
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
+  # Only the nets that the pass changed lose their detailed wires, and the
+  # whole chip is routed globally again. The incremental global routing
+  # (global_route -start_incremental and -end_incremental around the edits)
+  # left nets that the pass had made without guides: 86 balancing nets in the
+  # sixth routed chip's second pass, and 560 of 1,524 changed nets in its
+  # third, which then needed a whole new global routing and a second detailed
+  # routing each (runs/chip_route_8.rst). The cause was not found.
+  set changed [destroy_changed_wires $before]
   utl::report "repair pass $pass: $changed nets changed"
-  global_route -end_incremental -congestion_report_file $build/reports/5_3_eco_congestion_$pass.rpt -allow_congestion
+  global_route -allow_congestion -congestion_report_file $build/reports/5_3_eco_congestion_$pass.rpt
+
+  # Diodes on the global routes of the changed nets and on the detailed
+  # routes of the others, after the legalization: repair_antennas takes the
+  # pin access of every cell, and on two trials it stopped the stage from a
+  # worker thread (DRT-0073) on repair_design's new buffers, which stood
+  # where the repair had put them, off the rows. A diode that its legalizer
+  # can't place (DPL-0036) ends the round, not the stage.
+  if {[catch {repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10} message]} {
+    utl::warn FLW 45 "antenna repair in pass $pass stopped: $message"
+  }
+  check_placement -verbose
+  destroy_changed_wires $before
 
   set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
   filler_placement $fill_cells
@@ -353,6 +388,32 @@ for {set pass 1} {1} {incr pass} {
     }
     detailed_route {*}$route_args
   }
+
+  # The new detailed routes break the antenna rule on nets of their own: the
+  # sixth routed chip's passes found 11, 7, 17 and 1 such nets after routing,
+  # the last of them left at the pass limit. Up to two rounds put diodes on
+  # them and route those nets again.
+  for {set round 1} {$round <= 2} {incr round} {
+    set violations [check_antennas]
+    if {!$violations} break
+    utl::report "repair pass $pass: $violations antenna nets after routing, diode round $round"
+    set before_diodes {}
+    foreach net [$block getNets] {
+      dict set before_diodes [$net getName] [net_pins $net]
+    }
+    remove_fillers
+    if {[catch {repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10} message]} {
+      utl::warn FLW 45 "antenna repair in pass $pass, round $round, stopped: $message"
+    }
+    check_placement -verbose
+    destroy_changed_wires $before_diodes
+    global_route -allow_congestion
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+    detailed_route {*}$route_args
+  }
+
   # A net that the router leaves without wires, with no violation reported,
   # gets a global route from a whole new global routing and one more
   # routing, as a signal net at the second try; the stage stops if any is

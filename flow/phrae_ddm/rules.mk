@@ -12,8 +12,9 @@ PHRAE_DDM_ROUTE_THREADS := 12
 PHRAE_DDM_ECO_SETUP_MARGIN ?= 0.2
 PHRAE_DDM_ECO_HOLD_MARGIN ?= 0.1
 # repair passes, each with its own routing and extraction: up to three that
-# balance the clock on the extraction, then those that repair timing
-PHRAE_DDM_ECO_PASSES ?= 5
+# balance the clock on the extraction, then up to three that repair timing
+# (the sixth routed chip needed two after two clock passes)
+PHRAE_DDM_ECO_PASSES ?= 6
 
 # mean insertion of the partition's own tree at the slow corner, as it stands in
 # the chip: 1.65 ns from the partition's clock pin to its registers' mean on
@@ -76,7 +77,7 @@ $(eval $(call phrae_ddm_stamp,cts,$(PHRAE_DDM_BUILD)/3_2_scan.odb $(PHRAE_DDM_BU
 $(eval $(call phrae_ddm_stamp,lane,$(PHRAE_DDM_BUILD)/4_cts.odb,$(PHRAE_DDM_READ) $(PHRAE_DDM_SDC) flow/lane_capture/design_2.tcl flow/lane_capture/design_3.tcl))
 $(eval $(call phrae_ddm_stamp,grt,$(PHRAE_DDM_BUILD)/4_2_lane.odb,$(PHRAE_DDM_READ) $(PHRAE_DDM_SDC) $(addprefix $(PHRAE_DDM_FLOW)/,global_route.tcl report.tcl)))
 $(eval $(call phrae_ddm_stamp,route,$(PHRAE_DDM_BUILD)/5_1_grt.odb,$(PHRAE_DDM_READ) $(PHRAE_DDM_SDC) $(PHRAE_DDM_FLOW)/detail_route.tcl))
-$(eval $(call phrae_ddm_stamp,eco,$(PHRAE_DDM_BUILD)/5_2_route.odb,$(PHRAE_DDM_READ) $(PHRAE_DDM_SDC) $(addprefix $(PHRAE_DDM_FLOW)/,eco.tcl balance.tcl report.tcl) flow/ddm_band/extract.tcl $(PHRAE_DDM_FLOW)/extract.tcl,PHRAE_DDM_ECO_SETUP_MARGIN=$(PHRAE_DDM_ECO_SETUP_MARGIN) PHRAE_DDM_BAND_LATENCY=$(PHRAE_DDM_BAND_LATENCY) PHRAE_DDM_CLOCK_CEILING=$(PHRAE_DDM_CLOCK_CEILING) PHRAE_DDM_ECO_HOLD_MARGIN=$(PHRAE_DDM_ECO_HOLD_MARGIN) PHRAE_DDM_ECO_PASSES=$(PHRAE_DDM_ECO_PASSES)))
+$(eval $(call phrae_ddm_stamp,eco,$(PHRAE_DDM_BUILD)/5_2_route.odb,$(PHRAE_DDM_READ) $(PHRAE_DDM_SDC) $(addprefix $(PHRAE_DDM_FLOW)/,eco.tcl balance.tcl report.tcl access.tcl) flow/ddm_band/extract.tcl $(PHRAE_DDM_FLOW)/extract.tcl,PHRAE_DDM_ECO_SETUP_MARGIN=$(PHRAE_DDM_ECO_SETUP_MARGIN) PHRAE_DDM_BAND_LATENCY=$(PHRAE_DDM_BAND_LATENCY) PHRAE_DDM_CLOCK_CEILING=$(PHRAE_DDM_CLOCK_CEILING) PHRAE_DDM_ECO_HOLD_MARGIN=$(PHRAE_DDM_ECO_HOLD_MARGIN) PHRAE_DDM_ECO_PASSES=$(PHRAE_DDM_ECO_PASSES)))
 $(eval $(call phrae_ddm_stamp,connect,$(PHRAE_DDM_BUILD)/5_3_eco.odb,$(PHRAE_DDM_READ) $(PHRAE_DDM_SDC) $(PHRAE_DDM_FLOW)/connect.tcl flow/ddm_band/extract.tcl $(PHRAE_DDM_FLOW)/extract.tcl))
 $(eval $(call phrae_ddm_stamp,final,$(PHRAE_DDM_BUILD)/5_4_connect.odb,$(PHRAE_DDM_READ) $(PHRAE_DDM_SDC) $(addprefix $(PHRAE_DDM_FLOW)/,finish.tcl report.tcl) flow/ddm_band/extract.tcl))
 $(eval $(call phrae_ddm_stamp,place,$(PHRAE_DDM_BUILD)/2_2_pdn.odb,$(PHRAE_DDM_READ) $(PHRAE_DDM_SDC) $(addprefix $(PHRAE_DDM_FLOW)/,place.tcl report.tcl) flow/common/ties.tcl))
