@@ -142,51 +142,6 @@ proc size_clock_leaves {block limit} {
   return $resized
 }
 
-# A tree buffer whose own edge is sharp but whose loads see more than the
-# given slew at the slow corner drives a long wire, which no size cures. On
-# the sixth routed chip a leaf buffer of the link's receive registers stood
-# 900 um from its six flops, whose clock pins had up to 181 ps at typical,
-# and bank 2's first slot register 740 um from its buffer had 223 ps
-# (runs/chip_route_8.rst). The loads over the limit get a sg13g2_buf_8 at
-# their centroid; the tree's dummy loads (clkload) are left where they are.
-# Returns the buffers inserted.
-proc repeat_clock_wires {block limit} {
-  set drivers {}
-  foreach inst [$block getInsts] {
-    if {![regexp {^(clkbuf_|clock_)} [$inst getName]]} continue
-    if {![regexp $::clock_cells [[$inst getMaster] getName]]} continue
-    set output [$inst getFirstOutput]
-    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-    lappend drivers $inst
-  }
-  set inserted 0
-  foreach inst $drivers {
-    set net [[$inst getFirstOutput] getNet]
-    set far {}
-    set driver_slew 0.0
-    foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
-      if {[get_property $pin direction] eq "output"} {
-        set driver_slew [get_property $pin slew_max]
-        continue
-      }
-      if {[string match clkload* [get_full_name [$pin instance]]]} continue
-      if {[get_property $pin slew_max] > $limit} { lappend far $pin }
-    }
-    if {![llength $far] || $driver_slew > $limit / 2} continue
-    set x 0.0
-    set y 0.0
-    foreach pin $far {
-      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
-      set x [expr {$x + $pin_x / 1000.0 / [llength $far]}]
-      set y [expr {$y + $pin_y / 1000.0 / [llength $far]}]
-    }
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $far -location [list $x $y] \
-      -buffer_name clock_repeat -net_name clock_repeat_net
-    incr inserted
-  }
-  return $inserted
-}
-
 # Balancing buffers that the clock stage put on estimated wires, as each
 # sink's path from the pad passes them: {iterm {instance ...}}. A balancing
 # buffer is one the stages named clock_balance, with one input and one output.
@@ -290,14 +245,9 @@ proc sinks_below {net} {
 # out above late branches, then buffers in ahead of early ones, counted on
 # those arrivals less a step for each buffer taken out above a sink. The
 # timer is not asked again in between, since it reads every net whose pins
-# changed as a wire of no length; for the same reason arrivals taken before
-# other edits of the pass may be given. Returns {out in} (dry: as counted).
-proc rebalance {pad_net partition_pins band_latency target step {arrivals {}}} {
-  if {[dict size $arrivals]} {
-    set ::balance_arrivals $arrivals
-  } else {
-    set ::balance_arrivals [sink_arrivals $partition_pins $band_latency]
-  }
+# changed as a wire of no length. Returns {out in} (dry: as counted).
+proc rebalance {pad_net partition_pins band_latency target step} {
+  set ::balance_arrivals [sink_arrivals $partition_pins $band_latency]
   array unset ::branch
   set removed 0
   if {$::balance_remove} {

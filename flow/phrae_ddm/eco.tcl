@@ -220,11 +220,13 @@ for {set pass 1} {1} {incr pass} {
   }
 
   # The clock first: leaf buffers whose loads see more than 0.2 ns at the
-  # slow corner go up a size (sign-off's bar is 150 ps at typical), loads
-  # that a long wire leaves over 0.19 ns get a buffer of their own
-  # (repeat_clock_wires), and then every branch a step or more ahead of the
-  # target gets its buffers, counted on the arrivals from before the
-  # repeaters.
+  # slow corner go up a size (sign-off's bar is 150 ps at typical), and then
+  # every branch a step or more ahead of the target gets its buffers.
+  # A buffer at the loads of each long clock wire, for the clock pins that
+  # the typical corner's bar fails, was tried and is left out: bank 7's
+  # gates, each at the end of a wire of 770 and 1,270 um, came 0.31 and
+  # 0.40 ns later on the next extraction, bank 7 was already the latest
+  # branch, and the chip-wide spread grew (runs/chip_eco_4.rst).
   # The balancing is counted once on this pass's extraction (rebalance in
   # balance.tcl): a net whose pins change loses its extracted parasitics and
   # reads as a wire of no length, so balancing again on the new arrivals in
@@ -234,12 +236,10 @@ for {set pass 1} {1} {incr pass} {
   # shows what is left for the next.
   if {$clock_pass} {
     set resized [size_clock_leaves $block 0.2]
-    set arrivals [sink_arrivals $partition_pins $band_latency]
-    set repeated [repeat_clock_wires $block 0.19]
-    lassign [rebalance $pad_net $partition_pins $band_latency $target $balance_step $arrivals] removed inserted
+    lassign [rebalance $pad_net $partition_pins $band_latency $target $balance_step] removed inserted
     lassign [arrival_ranges [sink_arrivals $partition_pins $band_latency]] top_min top_max partition_min partition_max
-    utl::report [format "repair pass %d, clock: %d clock leaf buffers sized up, %d long clock wires buffered, %d balancing buffers out and %d in; top %.3f to %.3f ns, partition registers %.3f to %.3f ns as the pass reads them" \
-      $pass $resized $repeated $removed $inserted [expr {$top_min * 1e9}] [expr {$top_max * 1e9}] \
+    utl::report [format "repair pass %d, clock: %d clock leaf buffers sized up, %d balancing buffers out and %d in; top %.3f to %.3f ns, partition registers %.3f to %.3f ns as the pass reads them" \
+      $pass $resized $removed $inserted [expr {$top_min * 1e9}] [expr {$top_max * 1e9}] \
       [expr {$partition_min * 1e9}] [expr {$partition_max * 1e9}]]
   } else {
     utl::report "repair pass $pass, timing"

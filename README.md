@@ -220,10 +220,14 @@ Other targets: `make cases` regenerates `tests/cases/` from the model, and
 `make ddm_band-views`, `make phrae_ddm-route` and `make phrae_ddm-gds` build
 each level's stages, with a database after each stage in `build/`. A stage is
 rebuilt when the content of its inputs changes. The chip's repair stage
-(`flow/phrae_ddm/eco.tcl`) works in passes on the detailed routes: each
-extracts them in a session of its own, repairs hold in func and again with
-shift's case analysis, setup by sizing and antennas by diodes, and routes
-again only the nets that it changed, up to three passes. The connection
+(`flow/phrae_ddm/eco.tcl`) works in passes on the detailed routes. Each
+pass extracts them in a session of its own. Up to three clock passes
+balance the core clock on that extraction; the timing passes then repair hold in func and in shift (the scan inputs
+timed from the tester's strobe) and setup by sizing. Every pass moves any
+cell but a repeater out of the partition channels, routes the whole chip
+globally again, reroutes only the nets that it changed, and puts diodes on
+antenna nets before and after that routing. The stage stops when nothing
+is left, when a timing pass gains nothing, or after six passes. The connection
 stage after it (`flow/phrae_ddm/connect.tcl`) compares each net's
 connections in the extraction with its pins in the database and routes any
 net with an open pin again; it fails if one remains.
