@@ -365,8 +365,11 @@ for {set pass 1} {1} {incr pass} {
   # pin access of every cell, and on two trials it stopped the stage from a
   # worker thread (DRT-0073) on repair_design's new buffers, which stood
   # where the repair had put them, off the rows. A diode that its legalizer
-  # can't place (DPL-0036) ends the round, not the stage.
-  if {[catch {repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10} message]} {
+  # can't place (DPL-0036) ends the round, not the stage. Its reroute of the
+  # diodes' nets allows congestion as the global routing does: without it
+  # the guides were marked congested after an overflow in a fourth pass,
+  # and the detailed router refused them (DRT-0352, runs/chip_eco_4.rst).
+  if {[catch {repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -allow_congestion} message]} {
     utl::warn FLW 45 "antenna repair in pass $pass stopped: $message"
   }
   check_placement -verbose
@@ -402,7 +405,7 @@ for {set pass 1} {1} {incr pass} {
       dict set before_diodes [$net getName] [net_pins $net]
     }
     remove_fillers
-    if {[catch {repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10} message]} {
+    if {[catch {repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -allow_congestion} message]} {
       utl::warn FLW 45 "antenna repair in pass $pass, round $round, stopped: $message"
     }
     check_placement -verbose
