@@ -268,15 +268,17 @@ extracted routes of the fifth routed chip (``runs/chip_route_7.rst``) that
 balance did not hold: the partitions arrived about 0.5 ns early and top
 branches spread from 0.4 ns early to 0.4 ns late against the estimate. The
 repair stage therefore balances again on the arrivals of each pass's
-extraction, to a target fixed at its first pass: the earliest that every
-sink can reach once the clock stage's balancing buffers above the latest
-sinks are taken out. A branch more than half a step after ``T`` loses such
-buffers, and a branch a step or more before it gains ``sg13g2_buf_4`` in
-steps of 0.125 ns, so that every sink's nominal arrival lies between
-``T - 0.125`` and ``T + 0.06`` ns once the passes have settled. On the
-sixth routed chip (``runs/chip_route_8.rst``) two such passes left the
-groups between 3.54 and 4.41 ns with OCV, 0.815 ns less the common
-pessimism, with bank 3's pipeline 0.3 ns early; the stage now allows three. ``T`` lies
+extraction, in up to three passes that move only the clock, to a target
+fixed at its first pass: the latest sink's arrival. A branch a step or more
+before ``T`` gains ``sg13g2_buf_4`` in steps of 0.125 ns, so that every
+sink's nominal arrival lies between ``T - 0.125`` ns and the latest sink
+once the passes have settled. Taking the clock stage's balancing buffers
+out above late branches, to lower ``T``, was tried and is left off
+(``runs/chip_eco_3.rst``); so is a buffer at the loads of long clock wires,
+which made the latest branch later (``runs/chip_eco_4.rst``). On the sixth
+routed chip (``runs/chip_route_8.rst``) two clock passes left the groups
+between 3.54 and 4.41 ns with OCV, 0.815 ns less the common pessimism,
+with bank 3's pipeline 0.3 ns early; the stage now allows three. ``T`` lies
 near 4.2 ns from the pad's own pin. The derates widen each window by 5% of
 the arrival on each side, less the common part.
 

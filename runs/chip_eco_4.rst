@@ -1,0 +1,103 @@
+Repair stage trials on the sixth pass's routed database
+=======================================================
+
+Runs: ``make -o build/phrae_ddm/5_2_route.odb phrae_ddm-gds`` at 80ed785,
+from the routed database of ``chip_route_8.rst``, 8 threads and 12 for
+routing; and probes in OpenROAD on that run's pass databases and on the
+sixth pass's (``5_3_eco_pass5.odb``, the final one). The trial stopped in
+its fourth pass. What it showed decided commits 64b334b and 7de64ce.
+
+Clock pins over the typical corner's bar, and why
+-------------------------------------------------
+
+Probe on the sixth pass's final database with the typical corner's views
+and extraction, every ``CLK`` pin over 140 ps:
+
+.. code-block:: text
+
+   u_bank1.u_clock_gate.u_cell/CLK                 553.6 ps  driver clkbuf_leaf_4_clock_trunk_6 (buf_16, 42.2 ps), gate 1,700 um away
+   u_bank7.u_clock_gate.u_cell/CLK                 459.2 ps  driver clkbuf_leaf_7_clock_trunk_6 (71.1 ps), 770 um away
+   u_bank7.g_slot_clock[2].u_clock_gate.u_cell/CLK 430.9 ps  driver clkbuf_leaf_8_clock_trunk_6 (35.9 ps), 780 um away
+   u_bank7.g_slot_clock[1].u_clock_gate.u_cell/CLK 251.4 ps  driver clkbuf_leaf_9_clock_trunk_6 (36.6 ps), 1,270 um away
+   u_bank2.g_band_slot[0].first/CLK                223.4 ps  driver clkbuf_3_0__f_u_bank2.g_slot_clock[0]... (57.8 ps), 740 um away
+   u_receive1.bank_data[1] and 5 more/CLK          166.6 to 180.8 ps  driver clkbuf_4_11__f_clock_trunk_19_regs (39.5 ps), 900 um away
+
+Each driver's own edge is sharp; the slew comes from the wire. Sign-off's
+seven pins are the last two rows (it does not count the gates' pins). The
+gates stand where the clock stage moved them, at their loads, after the
+tree was built; the register leaves stand away from their flops.
+
+Channels
+--------
+
+Probe on the same database: with every cell but the two offenders held,
+``clear_channels`` moved bank 0's clock gate and the ``nand2_1`` one row out
+of their channels, the channel blockages were made again as hard ones, and
+legalization placed both outside; no cell but repeaters was left in a
+channel. ``check_placement`` reads a hard blockage as sites off the rows
+(166 cells), so the blockages go back to soft before it. This is the
+stage's ``harden_channels`` around each of its legalizations.
+
+The trial (80ed785)
+-------------------
+
+.. code-block:: text
+
+   repair pass 1: setup -1.063 ns, hold -0.540 ns, shift hold -0.540 ns, 119 antenna nets
+   repair pass 1: core clock top 3.338 to 4.386 ns, partition registers 3.675 to 3.823 ns, target 4.386 ns, 82 balancing buffers short
+   repair pass 1, clock: 1 clock leaf buffers sized up, 4 long clock wires buffered, 0 balancing buffers out and 78 in
+   repair pass 1: 3 antenna nets after routing, diode round 1
+   repair pass 1: 2 antenna nets after routing, diode round 2
+   repair pass 2: setup -1.170 ns, hold -0.096 ns, shift hold -0.136 ns, 0 antenna nets
+   repair pass 2: core clock top 3.834 to 4.489 ns, partition registers 4.141 to 4.281 ns, target 4.386 ns, 98 balancing buffers short
+   repair pass 2, clock: 2 clock leaf buffers sized up, 1 long clock wires buffered, 0 balancing buffers out and 129 in
+   repair pass 3: setup -1.174 ns, hold -0.358 ns, shift hold -0.358 ns, 0 antenna nets
+   repair pass 3: core clock top 4.000 to 4.526 ns, partition registers 4.243 to 4.423 ns, target 4.386 ns, 158 balancing buffers short
+   repair pass 3, clock: 0 clock leaf buffers sized up, 3 long clock wires buffered, 0 balancing buffers out and 158 in
+   repair pass 4: setup -1.198 ns, hold -0.271 ns, shift hold -0.324 ns, 0 antenna nets
+   repair pass 4: core clock top 4.089 to 4.703 ns, partition registers 4.342 to 4.627 ns, target 4.386 ns, 121 balancing buffers short
+   repair pass 4: 1684 nets changed
+   [WARNING GRT-0704] Try reduce the layer adjustment from 10% to 0%
+   [WARNING GRT-0115] Global routing finished with congestion.
+   [ERROR DRT-0352] Input route guides are congested.
+
+What worked:
+
+- Shift hold from the scan inputs is now timed: in pass 2 it read
+  -0.136 ns against func's -0.096 ns, where before both figures were always
+  equal.
+- The whole global routing after each pass's edits left no net without
+  wires in passes 1 to 3; the sixth pass had needed a second global and
+  detailed routing in two of its four passes.
+- Diodes after the detailed routing: each pass's routing left 1 to 3
+  antenna nets, and each next pass's measure found none.
+
+What did not:
+
+- The buffers at the loads of long clock wires (``repeat_clock_wires``)
+  went mostly onto the trunk, not onto the register leaves that sign-off
+  counts: in pass 4's database three stand in a row ahead of
+  ``clkbuf_0_clock_trunk_15``, the root of the east strip's tree (one more
+  each pass, since the wire ahead of the first stayed long), one ahead of
+  ``clock_trunk_31``, and three at clock gates and balancing buffers of
+  banks 1, 6 and 7; the balancing then upsized two of them. Arrivals at
+  every sink, with the balancing buffers above each sink counted: from
+  pass 2 to pass 3 the east strip's registers (``u_reg_block``,
+  ``u_link``, ``u_readout``) came 0.358 ns later, and from pass 3 to pass 4
+  1,321 sinks moved by more than 0.1 ns without a balancing buffer added
+  above them, the most bank 7's gated trees (+0.312 and +0.395 ns).
+  Partition 0's clock pin came 0.204 ns later with no buffer added above
+  it. The top's latest sink went from 4.489 to 4.703 ns and the
+  partitions' from 4.281 to 4.627 ns, against a target of 4.386 ns. The
+  long-wire buffers are taken out again (64b334b); the seven pins stay a
+  listed miss.
+- A balancing buffer added 0.120 ns to its sinks, the median of the 691
+  sinks that gained one between passes 3 and 4 (0.125 ns is the stage's
+  step), but single sinks moved by up to 0.444 ns.
+- In pass 4 the global routing of 1,684 changed nets ended with overflow
+  on a layer with 10% adjustment (Metal4 or Metal5, where clock nets are
+  kept). The antenna repair that followed rerouted its diodes' nets
+  without ``-allow_congestion``, which marked the guides congested, and the
+  detailed router refused them (DRT-0352), also when every signal net was
+  routed again. The repair now allows congestion as the global routing
+  stage's does (7de64ce).
