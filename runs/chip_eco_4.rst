@@ -101,3 +101,47 @@ What did not:
   detailed router refused them (DRT-0352), also when every signal net was
   routed again. The repair now allows congestion as the global routing
   stage's does (7de64ce).
+
+The trial without the long-wire buffers (7de64ce)
+--------------------------------------------------
+
+The same command at 7de64ce, stopped by hand in its fourth pass to free
+the machine for the whole run:
+
+.. code-block:: text
+
+   repair pass 1: core clock top 3.338 to 4.386 ns, partition registers 3.675 to 3.823 ns, target 4.386 ns, 82 balancing buffers short
+   repair pass 1, clock: 1 clock leaf buffers sized up, 0 balancing buffers out and 78 in
+   repair pass 2: setup -1.246 ns, hold -0.101 ns, shift hold -0.138 ns, 0 antenna nets
+   repair pass 2: core clock top 3.825 to 4.489 ns, partition registers 4.140 to 4.283 ns, target 4.386 ns, 115 balancing buffers short
+   repair pass 2, clock: 0 clock leaf buffers sized up, 0 balancing buffers out and 115 in
+   repair pass 3: setup -1.247 ns, hold -0.640 ns, shift hold -0.640 ns, 0 antenna nets
+   repair pass 3: core clock top 4.034 to 4.867 ns, partition registers 4.296 to 4.409 ns, target 4.386 ns, 41 balancing buffers short
+   repair pass 3, clock: 1 clock leaf buffers sized up, 0 balancing buffers out and 41 in
+   repair pass 4: setup -1.247 ns, hold -0.343 ns, shift hold -0.343 ns, 0 antenna nets
+   repair pass 4: core clock top 4.172 to 4.720 ns, partition registers 4.297 to 4.409 ns, target 4.386 ns, 44 balancing buffers short
+   repair pass 4: 2158 nets changed
+   [WARNING GRT-0115] Global routing finished with congestion.
+
+The third clock pass still made the spread worse, without the long-wire
+buffers. Arrivals at every sink, pass 2's extraction against pass 3's:
+
+.. code-block:: text
+
+   balancing buffers added above the sink   sinks   arrival change, median (min to max)
+   0                                         4325   +0.194 ns (-0.262 to +0.746)
+   1                                          626   +0.188 ns (+0.073 to +0.294)
+   2                                         1240   +0.743 ns (+0.310 to +0.749)
+
+Most sinks moved by about 0.19 ns with nothing added above them. Wire
+lengths of every clock net, pass 2's database against pass 3's: 2,748
+unchanged, 103 changed, 115 new. ``clock_trunk_0_net``, the first trunk
+buffer's net, which every branch but the pad's own passes, grew from 2,797
+to 3,586 um: a balancing buffer had taken one of its load pins, so the
+stage destroyed its wires, and the new route took another way. Three nets
+of trunk 6 were rerouted 800 to 1,400 um shorter. A balancing buffer at a
+pin of a long clock net reroutes the whole net, and that moves every
+branch below by more than the step it was meant to add. This is the cause
+of the passes' drift; it is not fixed. Balancing only on short nets, or
+keeping the wires of a changed net apart from the new pin's connection,
+are the candidates.
