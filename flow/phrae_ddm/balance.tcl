@@ -56,13 +56,40 @@ proc branch_latest {net arrivals} {
 # ::balance_dry set, the buffers are only counted.
 set ::balance_dry 0
 set ::balance_remove 0
+# With ::balance_span_limit above 0 (um), a branch that hangs from a net whose
+# pins span more than that is balanced below its tree cell instead, so that
+# the long net keeps its pins and its wires: a buffer at one load pin of a
+# routed trunk net had the whole net routed again, clock_trunk_0's net 790
+# um longer, and most sinks moved by about 0.19 ns (runs/chip_eco_4.rst).
+set ::balance_span_limit 0
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} continue
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] < 2} { return 0.0 }
+  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                 + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+}
 proc balance_branch {net target step} {
+  set long [expr {$::balance_span_limit > 0 && [net_span $net] > $::balance_span_limit}]
   foreach iterm [$net getITerms] {
     if {![info exists ::branch($iterm)]} continue
     set branch [lindex $::branch($iterm) 0]
     if {$branch < 0} continue
     set inst [$iterm getInst]
     set count [expr {min(int(($target - $branch) / $step), $::balance_limit)}]
+    if {$count >= 1 && $long && ![dict exists $::balance_arrivals $iterm]} {
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        balance_branch [$output getNet] $target $step
+        continue
+      }
+    }
     if {$count >= 1} {
       if {$::balance_dry} {
         incr ::balance_inserted $count

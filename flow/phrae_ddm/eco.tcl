@@ -43,6 +43,7 @@ set band_latency [expr {$::env(PHRAE_DDM_BAND_LATENCY) * 1e-9}]
 set ceiling [expr {$::env(PHRAE_DDM_CLOCK_CEILING) * 1e-9}]
 set ::balance_cell sg13g2_buf_4
 set ::balance_limit 16
+set ::balance_span_limit 400
 set balance_step 0.125e-9
 set ::balance_removal_step $balance_step
 # The clock counts as settled with at most ten balancing buffers short, and
