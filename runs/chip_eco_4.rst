@@ -145,3 +145,64 @@ branch below by more than the step it was meant to add. This is the cause
 of the passes' drift; it is not fixed. Balancing only on short nets, or
 keeping the wires of a changed net apart from the new pin's connection,
 are the candidates.
+
+The trial with balancing below long nets (caa9656)
+--------------------------------------------------
+
+The same command at caa9656: a branch that is early on a net whose pins
+span more than 400 um is balanced below its tree cell, so that no long
+net changes its pins. It stopped in its fifth pass:
+
+.. code-block:: text
+
+   repair pass 1: core clock top 3.338 to 4.386 ns, partition registers 3.675 to 3.823 ns, target 4.386 ns, 138 balancing buffers short
+   repair pass 1, clock: 1 clock leaf buffers sized up, 0 balancing buffers out and 141 in
+   repair pass 2: setup -1.149 ns, hold -0.270 ns, shift hold -0.270 ns, 0 antenna nets
+   repair pass 2: core clock top 3.789 to 4.414 ns, partition registers 4.193 to 4.336 ns, target 4.386 ns, 465 balancing buffers short
+   repair pass 2, clock: 0 clock leaf buffers sized up, 0 balancing buffers out and 465 in
+   repair pass 3: setup -1.162 ns, hold -0.179 ns, shift hold -0.179 ns, 0 antenna nets
+   repair pass 3: core clock top 4.036 to 4.482 ns, partition registers 4.273 to 4.350 ns, target 4.386 ns, 244 balancing buffers short
+   repair pass 3, clock: 0 clock leaf buffers sized up, 0 balancing buffers out and 244 in
+   repair pass 4: setup -1.169 ns, hold -0.150 ns, shift hold -0.154 ns, 0 antenna nets
+   repair pass 4: core clock top 4.123 to 4.486 ns, partition registers 4.270 to 4.349 ns, target 4.386 ns, 136 balancing buffers short
+   repair pass 4: 19 antenna nets after routing, diode round 1
+   repair pass 4: 6 antenna nets after routing, diode round 2
+   repair pass 5: setup -0.362 ns, hold 0.036 ns, shift hold 0.036 ns, 2 antenna nets
+   repair pass 5: core clock top 4.070 to 4.435 ns, partition registers 4.227 to 4.310 ns, target 4.386 ns, 492 balancing buffers short
+   repair pass 5, timing
+   [ERROR EST-0104] inconsistent parasitics state
+
+The latest sink stayed within 0.1 ns of the target through all three clock
+passes, and the nominal spread narrowed to 0.365 ns. The clock report on
+pass 5's database and extraction (``make -f flow/phrae_ddm/scripts.mk
+phrae_ddm-clock-report`` with that database, its SPEF and
+``PHRAE_DDM_TIMING=build/phrae_ddm/timing_pass5``), flat with OCV:
+
+.. code-block:: text
+
+   pass  core_clk insertion, pad to any flop or SRAM: 4.387 ns, limit 5.900 ns, latest at u_receive1.bank_data[22]$_DFFE_PP_/CLK
+   pass  core_clk skew, chip-wide, latest late less earliest early, less the common trunk's pessimism: 0.710 ns, limit 0.800 ns,
+         earliest 3.622 ns at u_bank3.stored_read_data[4]$_DFF_P_/CLK, 0.056 ns removed at clock_trunk_0/X
+
+   kind                           sinks  early_min   late_max     spread
+   partition registers            20300      3.683      4.344      0.661
+   partition SRAM pins                8      3.806      4.295      0.489
+   map bank pins                     16      3.749      4.313      0.564
+   bank pipelines                  3128      3.622      4.367      0.746
+   front end                       1052      3.761      4.324      0.563
+   link, core side                  472      3.775      4.318      0.542
+   receive, readout, control       1519      3.695      4.387      0.692
+
+This is the first extraction on which the chip-wide skew meets 0.8 ns. It
+is not a final database: the timing passes after it move the clock a
+little, and setup still missed by 0.362 ns there.
+
+The stage stopped in pass 5's first repair on EST-0104, which OpenROAD
+raises when a repair starts while the estimator holds nets whose
+parasitics some earlier edit invalidated. The estimator keeps watching the
+database once the SPEF is read, and the diode rounds, the fillers and the
+routing of the pass before edit it outside any repair. The sixth pass's
+stage, whose edits all stood inside one incremental global routing, never
+met it; the trials before this one met it in no pass. Running each pass in
+a session of its own would start every repair with a clean estimator; this
+is not done yet.
