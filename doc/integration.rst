@@ -11,8 +11,8 @@ under "Known misses" below.
 Pad ring
 --------
 
-The die of the fifth routed pass is 5,675 um by 3,305 um, 18,755,875 um2
-(``runs/chip_route_7.rst``). The pad rows
+The die is 5,675 um by 3,305 um, 18,755,875 um2 (``runs/signoff_run_1.rst``,
+the first whole run). The pad rows
 stand 140 um inside the die edge, behind the 70 um seal ring and the 70 um
 bond pads. Every pad cell has a ``bondpad_70x70`` outside it, the four corners
 take ``sg13g2_Corner`` and the gaps are closed with ``sg13g2_Filler*`` cells.
@@ -218,9 +218,8 @@ both pins at 1 and ``core_clk`` at 40 ns (25 MHz). Capture with ``scan_en``
 at 0 in test mode is not a signed-off mode.
 
 Every flop is a scan flop. There are ten chains. Chain lengths are counted in
-the chain list of the database of ``runs/chip_route_7.rst`` and, for the
-partition, in the scan stage log of the partition of
-``runs/band_route_4.rst``, which that chip carries.
+the chain list of the database of ``runs/signoff_run_1.rst`` and, for the
+partition, in the scan stage log of the partition of the same run.
 
 .. list-table::
    :header-rows: 1
@@ -258,7 +257,7 @@ period. The tester holds ``adc_data*`` and
 ``host_rx_data`` steady while the chains shift. ``host_tx_clk`` and
 ``host_tx_data`` toggle with the shifted data and are not read. The scan
 shift simulation (``make scan-shift-chip``) returned every pattern on all ten
-chains of the database of ``runs/chip_route_7.rst``.
+chains of the database of ``runs/signoff_run_1.rst``.
 
 Lane data window
 ----------------
@@ -267,7 +266,7 @@ The lane report (``make phrae_ddm-lane-report``, in
 ``build/phrae_ddm/timing/lane_report.rst``) gives, for each lane, the data
 window at the pads that the capture needs: the digitizer's 4.4 ns less the
 lane's worst setup and hold slack. On the final extraction of
-``runs/chip_route_7.rst``:
+``runs/signoff_run_1.rst``:
 
 .. list-table::
    :header-rows: 1
@@ -277,21 +276,21 @@ lane's worst setup and hold slack. On the final extraction of
      - Fast corner
      - Across both corners
    * - 0
-     - 2.325 ns (setup -0.984 ns, hold +3.059 ns)
-     - 1.331 ns (setup +3.401 ns, hold -0.332 ns)
-     - 5.716 ns
+     - 2.352 ns (setup -0.809 ns, hold +2.856 ns)
+     - 1.293 ns (setup +3.511 ns, hold -0.404 ns)
+     - 5.612 ns
    * - 1
-     - 2.316 ns (setup -0.837 ns, hold +2.921 ns)
-     - 1.287 ns (setup +3.551 ns, hold -0.438 ns)
-     - 5.675 ns
+     - 2.398 ns (setup -0.873 ns, hold +2.875 ns)
+     - 1.305 ns (setup +3.542 ns, hold -0.447 ns)
+     - 5.720 ns
 
 Each corner alone fits in the 4.4 ns that the digitizer keeps stable, but no
 one chip meets both: the window that the capture needs over process and
-temperature is 5.7 ns: lane 0 needs its data stable 0.984 ns before the
-digitizer's window starts and 0.332 ns after it ends, lane 1 0.837 and
-0.438 ns. With the digitizer as specified the capture misses (design review
-R1). Per-lane skew is 0.259 and
-0.244 ns at slow and 0.137 and 0.123 ns at fast, within 0.4 ns.
+temperature is 5.6 to 5.7 ns: lane 0 needs its data stable 0.809 ns before
+the digitizer's window starts and 0.404 ns after it ends, lane 1 0.873 and
+0.447 ns. With the digitizer as specified the capture misses (design review
+R1). Per-lane skew is 0.251 and 0.273 ns at slow and 0.121 and 0.126 ns at
+fast, within 0.4 ns.
 
 Host link
 ---------
@@ -318,25 +317,26 @@ comes from a simulation without cell delays, so glitch power is left out.
      - Limit
      - Run
    * - chip power at the workload
-     - 125.5 mW, 93.4 mW of it in the four partitions
+     - 125.7 mW, the four partitions counted at 23.34 mW each from their own
+       run
      - none
-     - ``runs/chip_signoff_3.rst``
+     - ``runs/signoff_run_1.rst``
    * - partition power, each
      - 23.3 mW
      - none
-     - ``runs/band_signoff_3.rst``
+     - ``runs/signoff_run_1.rst``
    * - static IR drop, partition
      - 0.099% on VDD, 0.072% on VSS
      - 1.5% a rail
-     - ``runs/band_signoff_3.rst``
+     - ``runs/signoff_run_1.rst``
    * - static IR drop, top
-     - 1.004% on VDD, 0.882% on VSS
+     - 1.005% on VDD, 0.882% on VSS
      - 1.5% a rail
-     - ``runs/chip_signoff_3.rst``
+     - ``runs/signoff_run_1.rst``
    * - static IR drop, both levels added
      - 1.104% on VDD, 0.954% on VSS
      - 3% a rail
-     - ``make ir-sum`` on ``runs/chip_signoff_3.rst``
+     - ``make ir-sum`` in ``runs/signoff_run_1.rst``
 
 The top's drop is taken with ideal supplies at the VDD and VSS pads and
 leaves out the pads' own current. IOVDD and IOVSS feed no logic cell and are
@@ -448,10 +448,10 @@ the target.
 Known misses
 ------------
 
-The partition is signed off (``runs/band_signoff_3.rst``, SIGNOFF PASS). The
-chip is not: its fifth routed pass (``runs/chip_route_7.rst``) has had a
-partial sign-off run without drc (``runs/chip_signoff_3.rst``), and no whole
-run. Every miss stands in ``signoff/pending``.
+The first whole run (``runs/signoff_run_1.rst``, commit 7de64ce) signed the
+partition off (SIGNOFF PASS). The chip ended SIGNOFF FAIL: one SRAM data
+pin's slew, and two pending rows with nothing left under them, besides the
+lane capture, whose slack is open. Every miss stands in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -461,30 +461,13 @@ run. Every miss stands in ``signoff/pending``.
      - Limit
      - Run
    * - lane capture slack (design review R1)
-     - setup -0.984 and -0.837 ns at slow, hold -0.332 and -0.438 ns at fast
-       for lanes 0 and 1; a data window of 5.716 and 5.675 ns is needed
+     - setup -0.809 and -0.873 ns at slow, hold -0.404 and -0.447 ns at fast
+       for lanes 0 and 1 (flat); a data window of 5.612 and 5.720 ns is
+       needed
      - no violation; 4.4 ns window
-     - ``runs/chip_route_7.rst``
-   * - chip setup, core clock
-     - ``func`` -0.118 ns at slow on 6 endpoints, bank 0's SRAM read data
-       into ``stored_read_data``
-     - no violation
-     - ``runs/chip_route_7.rst``
-   * - ``core_clk`` skew, chip-wide, flat
-     - 1.431 ns, insertion 4.411 ns
-     - 0.8 ns, insertion 5.9 ns
-     - ``runs/chip_route_7.rst``
-   * - slew and capacitance
-     - slew up to 4.226 ns on 61 pins at slow (the test enables of bank 1's
-       clock gates), capacitance up to 495.5 fF on 6 pins
-     - 2.507 ns, 300 fF
-     - ``runs/chip_signoff_3.rst``
-   * - clock pin slew
-     - 171.8 ps on 8 pins at a bank 2 slot's registers, typical
-     - 150 ps
-     - ``runs/chip_signoff_3.rst``
-   * - partition channels
-     - one clock gate 2.25 um inside the south end of the channel between
-       ``u_band0`` and ``u_band1``
-     - repeaters only
-     - ``runs/chip_route_7.rst``
+     - ``runs/signoff_run_1.rst``
+   * - slew at a map bank's data pin
+     - 0.616 ns at ``u_bank2.u_sram.u_macro/B_DIN[20]``, slow corner, both
+       modes
+     - 0.595 ns, the SRAM's own limit
+     - ``runs/signoff_run_1.rst``

@@ -306,3 +306,36 @@ area without macros.
      - 0 (router); 1 antenna net
      - die 18,755,875 um2
      - chip_route_8.rst
+   * - chip_eco_4
+     - phrae_ddm
+     - 80ed785, 7de64ce, caa9656 (repair stage only)
+     - repair stage trials from the sixth pass's routed database, none to its end
+     - -1.247 (core, pass 4, after three clock passes)
+     - -
+     - -0.343 (core, pass 4)
+     - pass 4's global routing of 1,684 and 2,158 changed nets
+     - not routed to the end
+     - as chip_route_8, plus balancing buffers
+     - chip_eco_4.rst
+   * - signoff_run_1 (partition)
+     - ddm_band
+     - 7de64ce
+     - whole ``make signoff`` from an empty build folder: SIGNOFF PASS
+     - +0.177
+     - 0
+     - +0.060
+     - not read
+     - 0 (drc)
+     - 31,933 final
+     - signoff_run_1.rst
+   * - signoff_run_1 (chip)
+     - phrae_ddm
+     - 7de64ce
+     - whole ``make signoff`` from an empty build folder: SIGNOFF FAIL (one SRAM pin's slew, two stale pending rows; lane capture open)
+     - -0.873 (lane capture only)
+     - -12.21
+     - -0.447 (lane capture only)
+     - none in the repair stage
+     - 0 (drc, without the extra rules)
+     - 50,793 top cells
+     - signoff_run_1.rst

@@ -13,85 +13,87 @@ link.
 
 ![Chip after routing](doc/images/phrae_ddm_routed.png)
 
-The routed chip (`runs/chip_route_8.rst`): four partitions in a row, map
-banks north and south of them, the lane capture and filter bank along the
-west pads, the link along the east pads and the pad ring around.
+The routed chip of the first whole run (`runs/signoff_run_1.rst`): four
+partitions in a row, map banks north and south of them, the lane capture and
+filter bank along the west pads, the link along the east pads and the pad
+ring around.
 
 Status
 ------
 
-The partition is signed off: its whole sign-off run at the measured outline
-(`runs/band_signoff_3.rst`, commit 22f9ff3) ended SIGNOFF PASS, with the
-die at 1,777,706 um2 against the goal of 1,800,000.
+The first whole `make signoff` from an empty build folder ran at commit
+7de64ce (`runs/signoff_run_1.rst`, 3 hours 35 minutes). The figures below
+come from it unless a row names another run.
 
-The chip is not signed off. Its fifth routed pass (`runs/chip_route_7.rst`,
-flow of commit aa33019) is the first with the repair stage in passes and a
-stage that reconnects pins that the repair's reroute left open. On it the
-core clock misses setup by 0.118 ns on 6 endpoints (bank 0's SRAM read
-data), where the fourth pass missed by 1.085 ns; hold passes in both modes;
-antennas are clean; the lane capture misses as listed in design review R1,
-and per-lane skew now passes. Chip-wide core clock skew is 1.431 ns against
-0.8 ns, the channels hold one clock gate, slew misses on 61 pins and
-capacitance on 6, and 8 clock pins are over the typical corner's slew bar.
-Its sign-off run (`runs/chip_signoff_3.rst`) left out drc, which took 2 hours
-20 minutes on the fourth pass, and the RTL-only bench, coverage and mutant
-checks that CI runs; it is a partial run, not a sign-off. No whole `make
-signoff` from an empty build folder has been run at one commit.
+The partition is signed off: SIGNOFF PASS, 29 checks, at the measured
+outline (die 1,777,706 um2 against the goal of 1,800,000).
 
-The sixth pass (`runs/chip_route_8.rst`, repair stage at 72e94aa) balances
-the core clock again on the extracted routes in the repair stage, repairs the
-scan enable's slew at the clock tree, and checks pin access before each of
-the repair stage's routings (trials in `runs/chip_eco_3.rst`). On its final
-database:
-- chip-wide core clock skew fell from 1.431 to 0.815 ns, against 0.8 ns;
-- slew and capacitance pass;
-- func setup and hold miss only on the lane capture; bank 0's read data now
-  passes;
-- new misses: shift hold of -0.142 ns from a scan input into partition 0,
-  one antenna net (ratio 224.4), and 7 clock pins over the typical corner's
-  slew bar;
-- the channels hold two cells other than repeaters.
+The chip is not signed off: SIGNOFF FAIL. 26 checks pass, drc and lvs
+among them. Three checks fail:
+- electrical: one SRAM data pin, `u_bank2.u_sram.u_macro/B_DIN[20]`, has
+  0.616 ns of slew against the SRAM's 0.595 ns at the slow corner. The
+  repair stage stopped at its pass limit with such misses left.
+- antenna and clocks: both measured nothing over their limits. They failed
+  only because their pending rows, written from the sixth routed pass's
+  misses, had nothing left under them. The rows are now removed.
 
-Only antenna, electrical, slack and clocks of sign-off were run on it, with
-the clock report and the channel check. The rows of the table that name
-`chip_route_7.rst` were not measured again. The table
-gives the targets of the specification against what has been measured,
-with the run that measured each figure. Figures marked "estimate" rest on
-wires estimated from placement; the others come from extracted parasitics.
+Slack is open on the lane capture alone (design review R1): setup -0.873 ns
+at slow and hold -0.447 ns at fast. The project's own checks all pass but
+the lane capture. Among them:
+- chip-wide core clock skew: 0.785 ns against 0.8 ns (0.815 ns on the sixth
+  pass);
+- the channels hold only repeaters;
+- shift hold from the scan inputs: +0.065 ns (it missed by 0.142 ns at
+  sign-off on the sixth pass);
+- scan shift through every chain of both levels;
+- the sum of IR drop of both levels.
+
+Open, besides the lane capture:
+- the slew pin above;
+- the repair stage's clock balancing still drifts when it reroutes long
+  clock nets. The skew passed here by 0.015 ns. The change that keeps
+  balancing off long nets (caa9656, `runs/chip_eco_4.rst`) gave 0.710 ns
+  on a trial but has not had a whole run. The trial stopped on EST-0104,
+  which is not fixed.
+
+The chip's sign-off leaves out the kit's extra DRC rules, as a release run
+over 10,000 cells does (`signoff/phrae_ddm.toml` gives the reason). The
+table gives the targets of the specification against what has been
+measured, with the run that measured each figure; all figures come from
+extracted parasitics.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| map cycles, 0.1 ms, four bands | at most 8,000 | 8,000 (drain 102 beside it) | sign-off bench, `runs/band_signoff_3.rst` |
-| chip bench on RTL | all pass | 18 of 18 items pass | `runs/chip_signoff_1.rst` |
-| coverage, lines and branches | 90% each | chip 99.7% and 99.2%, partition 100% and 99.5% | `--only coverage` on both levels, commit 17fa11b (chip) |
-| mutants caught, chip | 26 of 30 and 14 of 20 | 26 of 30, 14 of 20 | `--only mutants`, commit 17fa11b |
-| mutants caught, partition | 26 of 30 and 14 of 20 | 29 of 30, 16 of 20 | `runs/band_signoff_3.rst` |
-| partition sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 checks, at the measured outline | `runs/band_signoff_3.rst` (commit 22f9ff3), `runs/signoff.csv` |
-| chip sign-off, whole run | SIGNOFF PASS | not run on the fifth pass; its partial run (drc, bench, coverage and mutants left out) ended SIGNOFF FAIL on a stale antenna row and on a goal that needs the bench, open on slack, electrical and clocks; lvs, gatesim, equiv, rtl, routing, power and ir pass | `runs/chip_signoff_3.rst`; whole run on the fourth pass: SIGNOFF FAIL, `runs/chip_signoff_2.rst` |
-| partition setup and hold, both modes, three corners | no violation | setup +0.177 ns (func, slow), +14.26 ns (shift); hold +0.060 ns (fast) | `runs/band_signoff_3.rst` |
-| chip setup and hold, both modes | no violation | sixth pass, sign-off's own timing: func setup and hold miss only on the lane capture; shift hold -0.142 ns (fast) from scan_in[0] into u_band0, 4 endpoints (`runs/chip_route_8.rst`). Fifth pass, flat: func setup -0.118 ns (slow, 6 endpoints of bank 0's SRAM read data) besides the lane capture; hold passes in func and shift (+0.092 ns fast, flow); -1.085 ns setup on the fourth pass | `runs/chip_route_7.rst`, `make phrae_ddm-timing`, `runs/chip_signoff_3.rst` |
-| partition clock tree (0.3 ns of the chip's skew) | about 2 ns, at most 0.3 ns spread, SRAM pins counted | 1.920 ns mean, 0.180 ns spread, slow; SRAM pins at 1.938 and 1.941 ns | `runs/band_signoff_3.rst`, `runs/band_route_4.rst` |
-| core_clk insertion, pad to any sink, flat with OCV | at most 5.9 ns | 4.405 ns (4.411 ns on the fifth pass) | `runs/chip_route_8.rst` |
-| core_clk skew, chip-wide, flat with OCV | at most 0.8 ns | 0.815 ns, after 0.051 ns of common trunk pessimism removed (1.431 ns on the fifth pass) | `runs/chip_route_8.rst` |
-| lane clock insertion | at most 3.5 ns | 1.971 and 1.808 ns | `runs/chip_route_7.rst` |
-| per-lane skew, clock minus data | at most 0.4 ns at each corner | 0.259 and 0.244 ns slow, 0.137 and 0.123 ns fast (0.424 ns for lane 0 at slow on the fourth pass) | `runs/chip_route_7.rst` |
-| lane capture slack (design review R1) | no violation | design 3: setup -0.984 and -0.837 ns slow, hold -0.332 and -0.438 ns fast; data window needed 5.716 and 5.675 ns across both corners against 4.4 ns | `runs/chip_route_7.rst`, `runs/lane_capture_3.rst` |
-| partition static IR drop | 1.5% | 0.099% | `runs/band_signoff_3.rst` |
-| static IR drop, both levels added | 3% a rail | 1.104% VDD, 0.954% VSS (chip 1.004% and 0.882%) | `make ir-sum` on `runs/chip_signoff_3.rst` and `runs/band_signoff_3.rst` |
-| partition drc and lvs | no violation | 0 and clean | `runs/band_signoff_3.rst` |
-| chip drc and lvs | no violation | lvs clean on the fifth pass, drc not run on it; drc 0 on the fourth pass, the partitions taken from their own run | `runs/chip_signoff_3.rst`, `runs/chip_signoff_2.rst` |
-| partition utilization, cells over core less SRAMs | 52% at the final design | 52.02% on the final database | `make ddm_band-utilization` on `runs/band_route_4.rst` |
-| die area (goals at RTL freeze) | partition at most 1,800,000 um2, chip at most 19,000,000 um2 | partition 1,777,706 um2 (1088.64 x 1632.96 um); chip 18,755,875 um2 (5675 x 3305 um) | `runs/band_signoff_3.rst`, `runs/chip_route_7.rst` |
-| partition instances | 17,000 first estimate, 29,000 corrected plan | 28,883 placed, 31,931 final at LAGS = 24 | `runs/band_sizing.rst`, `runs/band_signoff_3.rst` |
-| top instances | 15,000 first estimate, 38,000 corrected plan | 38,104 placed | `runs/chip_place_1.rst` |
-| partition channels | at most 40 um, plain | 40 um; repeaters only but two cells on the sixth pass (bank 0's clock gate on the row that straddles a channel's edge, a nand2_1); one clock gate on the fifth, 26 flops, 12 tie cells and 3 clock gates on the fourth | `make phrae_ddm-floorplan-check` on `runs/chip_route_8.rst` |
-| scan shift through every chain | every chain returns its pattern | partition 2 of 2; chip 10 of 10 on the fifth routed pass | `make scan-shift-band`, `make scan-shift-chip` on `runs/chip_route_7.rst` |
-| four-state control outputs after reset | never unknown | 68 checks pass | `make fourstate`, commit 17fa11b |
+| map cycles, 0.1 ms, four bands | at most 8,000 | 8,000 (drain 102 beside it) | sign-off bench, `runs/signoff_run_1.rst` |
+| chip bench on RTL | all pass | 18 of 18 items pass | `runs/signoff_run_1.rst` |
+| coverage, lines and branches | 90% each | chip 99.86% and 99.38%, partition 100% and 99.45% | `runs/signoff_run_1.rst` |
+| mutants caught, chip | 26 of 30 and 14 of 20 | 26 of 30, 14 of 20 | `runs/signoff_run_1.rst` |
+| mutants caught, partition | 26 of 30 and 14 of 20 | 29 of 30, 16 of 20 | `runs/signoff_run_1.rst` |
+| partition sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 checks, at the measured outline | `runs/signoff_run_1.rst` (commit 7de64ce), `runs/signoff.csv` |
+| chip sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; electrical fails on one SRAM pin's slew, antenna and clocks on stale pending rows with nothing under them; slack open on the lane capture alone | `runs/signoff_run_1.rst` (commit 7de64ce), `runs/signoff.csv` |
+| partition setup and hold, both modes, three corners | no violation | setup +0.177 ns (func, slow), +14.26 ns (shift); hold +0.060 ns (fast) | `runs/signoff_run_1.rst` |
+| chip setup and hold, both modes | no violation | sign-off: only the 16 lane capture endpoints miss (setup -0.873 ns, hold -0.447 ns); shift setup +11.06 ns, shift hold +0.100 ns (fast). Flat across the partitions: core setup +0.177 ns, hold +0.065 ns (fast) in func and in shift | `runs/signoff_run_1.rst`, `make phrae_ddm-timing` |
+| partition clock tree (0.3 ns of the chip's skew) | about 2 ns, at most 0.3 ns spread, SRAM pins counted | 1.920 ns mean, 0.180 ns spread, slow; SRAM pins at 1.938 and 1.941 ns | the partition's flow in `runs/signoff_run_1.rst` |
+| core_clk insertion, pad to any sink, flat with OCV | at most 5.9 ns | 4.428 ns | `runs/signoff_run_1.rst` |
+| core_clk skew, chip-wide, flat with OCV | at most 0.8 ns | 0.785 ns, after 0.052 ns of common trunk pessimism removed (0.815 ns on the sixth pass) | `runs/signoff_run_1.rst` |
+| lane clock insertion | at most 3.5 ns | 1.903 and 1.822 ns | `runs/signoff_run_1.rst` |
+| per-lane skew, clock minus data | at most 0.4 ns at each corner | 0.251 and 0.273 ns slow, 0.121 and 0.126 ns fast | `runs/signoff_run_1.rst` |
+| lane capture slack (design review R1) | no violation | design 3: setup -0.809 and -0.873 ns slow, hold -0.404 and -0.447 ns fast; data window needed 5.612 and 5.720 ns across both corners against 4.4 ns | `runs/signoff_run_1.rst`, `runs/lane_capture_3.rst` |
+| partition static IR drop | 1.5% | 0.099% | `runs/signoff_run_1.rst` |
+| static IR drop, both levels added | 3% a rail | 1.104% VDD, 0.954% VSS (chip 1.005% and 0.882%) | `make ir-sum` in `runs/signoff_run_1.rst` |
+| partition drc and lvs | no violation | 0 and clean | `runs/signoff_run_1.rst` |
+| chip drc and lvs | no violation | 0 (main rules and density; the extra rules left out) and clean, the partitions as black boxes | `runs/signoff_run_1.rst` |
+| partition utilization, cells over core less SRAMs | 52% at the final design | 52.02% on the final database | `make ddm_band-utilization` in `runs/signoff_run_1.rst` |
+| die area (goals at RTL freeze) | partition at most 1,800,000 um2, chip at most 19,000,000 um2 | partition 1,777,706 um2 (1088.64 x 1632.96 um); chip 18,755,875 um2 (5675 x 3305 um) | `runs/signoff_run_1.rst` |
+| partition instances | 17,000 first estimate, 29,000 corrected plan | 28,883 placed (`runs/band_sizing.rst`), 31,933 final at LAGS = 24 | `runs/signoff_run_1.rst` |
+| top instances | 15,000 first estimate, 38,000 corrected plan | 38,104 placed (`runs/chip_place_1.rst`), 50,793 final | `runs/signoff_run_1.rst` |
+| partition channels | at most 40 um, plain | 40 um, repeaters only | `make phrae_ddm-floorplan-check` in `runs/signoff_run_1.rst` |
+| scan shift through every chain | every chain returns its pattern | partition 2 of 2, chip 10 of 10 | `make scan-shift-band`, `make scan-shift-chip` in `runs/signoff_run_1.rst` |
+| four-state control outputs after reset | never unknown | 68 checks pass | `make fourstate` in `runs/signoff_run_1.rst` |
 
 Every miss stands in `signoff/pending` with its figure. The chip's sign-off
-command is run whole with `signoff run signoff/phrae_ddm.toml`. The whole run
-took 2 hours 20 minutes in `runs/chip_signoff_2.rst`, almost all of it in
-drc.
+command is run whole with `signoff run signoff/phrae_ddm.toml`; in the whole
+run it took 45 minutes, drc last, beside the project's own checks.
 
 RTL freeze
 ----------
@@ -207,7 +209,8 @@ checks are: the four-state check, the scan shift through every chain of both
 levels, flat timing across the hierarchy with the core clock's insertion and
 skew and the lane report (`flow/phrae_ddm/scripts.mk`), the partition's
 final utilization, the chip's channels, and the IR drop of both levels added
-per rail. It takes hours and runs outside CI.
+per rail. It took 3 hours 35 minutes at 7de64ce (`runs/signoff_run_1.rst`) and
+runs outside CI.
 
 `make handoff` writes the views that chip integration takes into
 `build/handoff/`: GDS of the partition and of the chip (with pad ring, seal
