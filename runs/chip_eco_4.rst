@@ -206,3 +206,21 @@ stage, whose edits all stood inside one incremental global routing, never
 met it; the trials before this one met it in no pass. Running each pass in
 a session of its own would start every repair with a clean estimator; this
 is not done yet.
+
+Probes on EST-0104
+------------------
+
+Two OpenROAD sessions on that trial's pass 5 database and extraction tried
+to bring EST-0104 back: a ``repair_design``, then the edits that a pass
+makes outside a repair (fillers out, legalization, fillers in, global
+connection; in the second probe also a whole global routing and
+``repair_antennas``, which put in diodes on 7 nets), then a second
+``repair_design``. Neither stopped; the error was not reproduced, and its
+trigger in the trial is not known. In the second probe the worst setup
+slack read -0.664 ns after the global routing, against -1.029 ns from the
+extraction alone: once global routes exist, the estimator gives some nets
+their parasitics again from those routes. With ``estimate_parasitics
+-placement`` and the extraction read again before the second repair, the
+slack stayed at -1.029 ns. The stage's measure at the start of each pass
+reads the extraction afresh, and on the whole run its final measure
+(setup +0.199 ns) agreed with sign-off's (``signoff_run_1.rst``).
