@@ -222,5 +222,6 @@ extraction alone: once global routes exist, the estimator gives some nets
 their parasitics again from those routes. With ``estimate_parasitics
 -placement`` and the extraction read again before the second repair, the
 slack stayed at -1.029 ns. The stage's measure at the start of each pass
-reads the extraction afresh, and on the whole run its final measure
-(setup +0.199 ns) agreed with sign-off's (``signoff_run_1.rst``).
+reads the extraction afresh, and on the whole run its final measure of
+core setup (+0.199 ns) came within 0.022 ns of the flat timing's +0.177 ns
+(``signoff_run_1.rst``).
