@@ -272,7 +272,12 @@ extraction, in up to three passes that move only the clock, to a target
 fixed at its first pass: the latest sink's arrival. A branch a step or more
 before ``T`` gains ``sg13g2_buf_4`` in steps of 0.125 ns, so that every
 sink's nominal arrival lies between ``T - 0.125`` ns and the latest sink
-once the passes have settled. Taking the clock stage's balancing buffers
+once the passes have settled. The buffers go below any net whose pins span
+more than 400 um, since a new load pin on a long routed net has the whole
+net routed again, which moved most sinks by about 0.19 ns on a trial; with
+that rule a trial's fifth pass measured 0.710 ns of skew
+(``runs/chip_eco_4.rst``). The whole run at 7de64ce, before that rule,
+measured 0.785 ns (``runs/signoff_run_1.rst``). Taking the clock stage's balancing buffers
 out above late branches, to lower ``T``, was tried and is left off
 (``runs/chip_eco_3.rst``); so is a buffer at the loads of long clock wires,
 which made the latest branch later (``runs/chip_eco_4.rst``). On the sixth

@@ -225,7 +225,8 @@ each level's stages, with a database after each stage in `build/`. A stage is
 rebuilt when the content of its inputs changes. The chip's repair stage
 (`flow/phrae_ddm/eco.tcl`) works in passes on the detailed routes. Each
 pass extracts them in a session of its own. Up to three clock passes
-balance the core clock on that extraction; the timing passes then repair hold in func and in shift (the scan inputs
+balance the core clock on that extraction, with no new pin on a clock net
+that spans more than 400 um; the timing passes then repair hold in func and in shift (the scan inputs
 timed from the tester's strobe) and setup by sizing. Every pass moves any
 cell but a repeater out of the partition channels, routes the whole chip
 globally again, reroutes only the nets that it changed, and puts diodes on
