@@ -359,7 +359,12 @@ for {set pass 1} {1} {incr pass} {
   # routing each (runs/chip_route_8.rst). The cause was not found.
   set changed [destroy_changed_wires $before]
   utl::report "repair pass $pass: $changed nets changed"
-  global_route -allow_congestion -congestion_report_file $build/reports/5_3_eco_congestion_$pass.rpt
+  # No congestion report file: the global router keeps the name's pointer
+  # and writes to it again at later reroutes in the session (the antenna
+  # repair's), after the Tcl string has gone, which left files named after
+  # whatever then stood in that memory, net pin lists among them, in the
+  # working folder.
+  global_route -allow_congestion
 
   # Diodes on the global routes of the changed nets and on the detailed
   # routes of the others, after the legalization: repair_antennas takes the
