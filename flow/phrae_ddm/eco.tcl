@@ -359,11 +359,12 @@ for {set pass 1} {1} {incr pass} {
   # routing each (runs/chip_route_8.rst). The cause was not found.
   set changed [destroy_changed_wires $before]
   utl::report "repair pass $pass: $changed nets changed"
-  # No congestion report file: the global router keeps the name's pointer
-  # and writes to it again at later reroutes in the session (the antenna
-  # repair's), after the Tcl string has gone, which left files named after
-  # whatever then stood in that memory, net pin lists among them, in the
-  # working folder.
+  # No congestion report file: the global router keeps only a pointer to
+  # the name and passes it on again at later reroutes in the session (the
+  # antenna repair's), after the Tcl string may have gone. That is the
+  # likely source of the files named after net pin lists and stray bytes
+  # that appeared in the working folder during this stage; a run without
+  # the report has not yet confirmed it.
   global_route -allow_congestion
 
   # Diodes on the global routes of the changed nets and on the detailed
