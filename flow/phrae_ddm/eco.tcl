@@ -153,6 +153,14 @@ for {set pass 1} {1} {incr pass} {
   exec env EXTRACT_ODB=$spef_stem.odb EXTRACT_SPEF_STEM=$spef_stem \
     openroad -exit -no_init -no_splash -threads $::env(PHRAE_DDM_ROUTE_THREADS) \
     $::env(PHRAE_DDM_FLOW)/extract.tcl > $build/logs/5_3_eco_extract_$pass.log 2>@1
+  # The estimator first takes every net from placement, then the
+  # extraction overrides them all. Once global routes exist, the estimator
+  # otherwise gives nets that an earlier edit touched their parasitics again
+  # from those routes when a repair starts: in a probe the worst setup read
+  # -0.664 ns so, against -1.029 ns from the extraction, and -1.029 ns with
+  # this order (runs/chip_eco_4.rst). Nets that the pass's repairs change
+  # then get placement estimates rather than wire loads.
+  estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner ${spef_stem}_$corner.spef
   }
@@ -250,9 +258,12 @@ for {set pass 1} {1} {incr pass} {
   # copies lengthen the scan enable's nets, whose repeaters the placement's
   # repair had sized for one gate (u_bank1's gates' SCE at 4.23 ns against
   # 2.51 ns on runs/chip_route_7.rst). One trial on that database repaired
-  # all with 27 buffers and 6 resized cells.
+  # all with 27 buffers and 6 resized cells. The margin is 20%: a margin of
+  # 10% aims 10% below each limit, and on the first whole run a map bank's
+  # data pin ended 15% above that aim after the later passes' routing,
+  # 0.616 ns against the SRAM's 0.595 ns (runs/signoff_run_1.rst).
   unset_case_analysis $test_pins
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin 20 -cap_margin 20
   set_case_analysis 0 $test_pins
 
   # Setup is repaired by sizing alone: buffering a routed net stopped on nets
