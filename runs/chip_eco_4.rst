@@ -225,3 +225,12 @@ slack stayed at -1.029 ns. The stage's measure at the start of each pass
 reads the extraction afresh, and on the whole run its final measure of
 core setup (+0.199 ns) came within 0.022 ns of the flat timing's +0.177 ns
 (``signoff_run_1.rst``).
+
+A fourth trial at 4a3cf42 added ``estimate_parasitics -placement`` before
+each pass's reading of the extraction. It stopped in pass 1 on EST-0104,
+at the first ``repair_design``, after the pass's clock edits
+(``replace_cell`` and ``insert_buffer``, outside any repair) had been
+made. The error thus comes back at once whenever the estimator has a
+source and the database is edited outside a repair before the next one.
+The change is taken out again; the 20% slew and capacitance margin of the
+same commit stays, untried.

@@ -153,14 +153,6 @@ for {set pass 1} {1} {incr pass} {
   exec env EXTRACT_ODB=$spef_stem.odb EXTRACT_SPEF_STEM=$spef_stem \
     openroad -exit -no_init -no_splash -threads $::env(PHRAE_DDM_ROUTE_THREADS) \
     $::env(PHRAE_DDM_FLOW)/extract.tcl > $build/logs/5_3_eco_extract_$pass.log 2>@1
-  # The estimator first takes every net from placement, then the
-  # extraction overrides them all. Once global routes exist, the estimator
-  # otherwise gives nets that an earlier edit touched their parasitics again
-  # from those routes when a repair starts: in a probe the worst setup read
-  # -0.664 ns so, against -1.029 ns from the extraction, and -1.029 ns with
-  # this order (runs/chip_eco_4.rst). Nets that the pass's repairs change
-  # then get placement estimates rather than wire loads.
-  estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner ${spef_stem}_$corner.spef
   }
