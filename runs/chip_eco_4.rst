@@ -227,10 +227,13 @@ core setup (+0.199 ns) came within 0.022 ns of the flat timing's +0.177 ns
 (``signoff_run_1.rst``).
 
 A fourth trial at 4a3cf42 added ``estimate_parasitics -placement`` before
-each pass's reading of the extraction. It stopped in pass 1 on EST-0104,
-at the first ``repair_design``, after the pass's clock edits
-(``replace_cell`` and ``insert_buffer``, outside any repair) had been
-made. The error thus comes back at once whenever the estimator has a
-source and the database is edited outside a repair before the next one.
-The change is taken out again; the 20% slew and capacitance margin of the
-same commit stays, untried.
+each pass's reading of the extraction. It stopped in pass 1 on EST-0104
+within the clock pass's edits, before their report line: the leaf sizing
+(``replace_cell``) had edited the database outside any repair, and the
+next resizer command (``insert_buffer`` of the balancing) was refused. A
+fifth trial, the same with a retry of refused repairs, stopped at the same
+place, which the retry does not cover. The error thus comes back at once
+whenever the estimator has a source and the database is edited outside a
+repair. The placement estimate is taken out again; the retry of refused
+repairs stays for the case of the third trial, untried; so does the 20%
+slew and capacitance margin of 4a3cf42.

@@ -82,6 +82,29 @@ proc destroy_changed_wires {before} {
   return $changed
 }
 
+# A repair that OpenROAD refuses with EST-0104 (inconsistent parasitics
+# state) is run once more after the estimator has taken every net from
+# placement and the pass's extraction has been read again over them. The
+# estimator raises it when the database was edited outside a repair while
+# it held a source of parasitics: a trial with balancing kept off long nets
+# stopped on it at the first repair of its fifth pass, and one that
+# estimated from placement before reading each extraction stopped on it in
+# the clock edits of its first (runs/chip_eco_4.rst). Nets that the pass
+# changed are not in the extraction and keep their placement estimate.
+# This retry has not yet met the error in a run.
+proc guarded_repair {args} {
+  if {![catch {{*}$args} message]} return
+  if {![string match *EST-0104* $message]} {
+    error $message
+  }
+  utl::warn FLW 54 "[lindex $args 0] refused with EST-0104; the extraction is read again over a placement estimate"
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner ${::spef_stem}_$corner.spef
+  }
+  {*}$args
+}
+
 # Shift on top of func's constraints: the test pins' case analysis as the
 # shift constraints set it, and the scan inputs free, with the tester's
 # strobe at the core clock's edge as there. func holds the scan inputs at 0,
@@ -255,7 +278,7 @@ for {set pass 1} {1} {incr pass} {
   # data pin ended 15% above that aim after the later passes' routing,
   # 0.616 ns against the SRAM's 0.595 ns (runs/signoff_run_1.rst).
   unset_case_analysis $test_pins
-  repair_design -slew_margin 20 -cap_margin 20
+  guarded_repair repair_design -slew_margin 20 -cap_margin 20
   set_case_analysis 0 $test_pins
 
   # Setup is repaired by sizing alone: buffering a routed net stopped on nets
@@ -263,8 +286,8 @@ for {set pass 1} {1} {incr pass} {
   if {!$clock_pass} {
     set_false_path -from $lanes
     set_false_path -to $link_outputs
-    repair_timing -hold -hold_margin $::env(PHRAE_DDM_ECO_HOLD_MARGIN) -verbose
-    repair_timing -setup -setup_margin $::env(PHRAE_DDM_ECO_SETUP_MARGIN) -sequence "sizeup,swap" -verbose
+    guarded_repair repair_timing -hold -hold_margin $::env(PHRAE_DDM_ECO_HOLD_MARGIN) -verbose
+    guarded_repair repair_timing -setup -setup_margin $::env(PHRAE_DDM_ECO_SETUP_MARGIN) -sequence "sizeup,swap" -verbose
 
     # In shift the test clock muxes put every register on the core clock, and the
     # synchronizers' hold, which func leaves to its exceptions between clocks, is
@@ -272,7 +295,7 @@ for {set pass 1} {1} {incr pass} {
     # paths on one clock, so hold is repaired once more with it; setup is then
     # judged at the core clock's func period, which only makes the repair warier.
     enter_shift
-    repair_timing -hold -hold_margin $::env(PHRAE_DDM_ECO_HOLD_MARGIN) -verbose
+    guarded_repair repair_timing -hold -hold_margin $::env(PHRAE_DDM_ECO_HOLD_MARGIN) -verbose
     leave_shift
     unset_path_exceptions -from $lanes
     unset_path_exceptions -to $link_outputs
