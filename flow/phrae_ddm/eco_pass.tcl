@@ -1,0 +1,514 @@
+# One pass of the repair stage on the routed chip, in a session of its own
+# (eco.tcl runs the passes): it reads the pass's database, extracts it,
+# measures, and either ends the stage or repairs, routes the changed nets
+# and writes the next pass's database. What one pass hands to the next, the
+# clock target, the count of clock passes and the last timing pass's
+# figures, is in a state file.
+source $::env(PHRAE_DDM_FLOW)/read.tcl
+set pass $::env(PHRAE_DDM_ECO_PASS)
+set state_file $build/5_3_eco_state_$pass.tcl
+if {$pass > 1} {
+  source $build/5_3_eco_state_[expr {$pass - 1}].tcl
+} else {
+  set clock_passes 0
+  set previous ""
+}
+set spef_stem $build/5_3_eco_pass$pass
+read_db $spef_stem.odb
+set ::clock_tree_built 1
+read_sdc $::env(PHRAE_DDM_SDC)
+source $::env(PHRAE_DDM_FLOW)/wire_rc.tcl
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+source $::env(PHRAE_DDM_FLOW)/channels.tcl
+
+# The routed chip extracts well above the global routes' estimate: on the
+# fourth routed pass setup went from +0.005 ns after global routing to
+# -1.085 ns, on long nets that a weak gate drives. The last misses are
+# therefore repaired on the extracted routes of the detailed routing, in
+# passes: each repairs hold, setup by sizing, and antennas, routes again only
+# the nets that it changed, and extracts again. The stage stops when nothing
+# is left, when a pass gains nothing, or after the pass limit.
+#
+# The extraction runs in a session of its own on the pass's database. In the
+# session that routes, it would rewrite the detailed wires as trees, which the
+# router then reads back wrong: on the fourth pass it stopped on DRT-1010 (a
+# segment that steps in both directions) on nets at the SRAM, partition and
+# pad pins that the repair had not touched, while the same database read
+# without extraction started with no violation.
+set ::env(CORNERS) {slow fast}
+set passes $::env(PHRAE_DDM_ECO_PASSES)
+
+# Core clock balancing on the extracted routes (balance.tcl). On the fifth
+# routed chip the tree that the clock stage had balanced to 3.66 to 3.82 ns on
+# estimated wires arrived from 3.08 to 4.20 ns nominal on the extraction, the
+# partitions early and branch by branch in the top both ways
+# (runs/chip_route_7.rst). Each pass therefore balances again on the
+# arrivals of its own extraction before it repairs timing, since the new
+# clock buffers move both. The target, fixed at the first pass, is the
+# latest sink, and branches earlier than it gain buffers. Taking out the
+# clock stage's balancing buffers above late branches, to lower the target,
+# was tried and is left off (::balance_remove): the buffers had stood apart
+# from their loads, and taking out four took the filter bank's tree 1.1 ns
+# earlier rather than 0.5 ns (runs/chip_eco_3.rst).
+source $::env(PHRAE_DDM_FLOW)/balance.tcl
+set pad_net [[[$block findInst u_pad_south_core_clk] findITerm p2c] getNet]
+set partition_pins [partition_clock_pins $block]
+set band_latency [expr {$::env(PHRAE_DDM_BAND_LATENCY) * 1e-9}]
+set ceiling [expr {$::env(PHRAE_DDM_CLOCK_CEILING) * 1e-9}]
+set ::balance_cell sg13g2_buf_4
+set ::balance_limit 16
+set ::balance_span_limit 400
+set balance_step 0.125e-9
+set ::balance_removal_step $balance_step
+# The clock counts as settled with at most ten balancing buffers short, and
+# has at most three passes of its own, ahead of the timing passes: after two
+# on the sixth pass the chip-wide skew was 0.815 ns with 152 buffers short.
+set clock_settled 10
+set clock_pass_limit 3
+set lanes [get_ports {adc_data0[*] adc_data1[*]}]
+set test_pins [get_ports {test_mode scan_en scan_in[*]}]
+set link_outputs [get_ports {host_tx_data[*]}]
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      [$inst getLocation] [$inst getOrient]]
+  }
+  return [lsort $pins]
+}
+
+# nets whose pins changed since a snapshot of net_pins lose their detailed
+# wires; returns how many changed
+proc destroy_changed_wires {before} {
+  set changed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} continue
+    incr changed
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  return $changed
+}
+
+# A repair that OpenROAD refuses with EST-0104 (inconsistent parasitics
+# state) is run once more after the estimator has taken every net from
+# placement and the pass's extraction has been read again over them. The
+# estimator raises it when the database was edited outside a repair while
+# it held a source of parasitics: a trial with balancing kept off long nets
+# stopped on it at the first repair of its fifth pass, and one that
+# estimated from placement before reading each extraction stopped on it in
+# the clock edits of its first (runs/chip_eco_4.rst). Nets that the pass
+# changed are not in the extraction and keep their placement estimate.
+# This retry has not yet met the error in a run.
+proc guarded_repair {args} {
+  if {![catch {{*}$args} message]} return
+  if {![string match *EST-0104* $message]} {
+    error $message
+  }
+  utl::warn FLW 54 "[lindex $args 0] refused with EST-0104; the extraction is read again over a placement estimate"
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner ${::spef_stem}_$corner.spef
+  }
+  {*}$args
+}
+
+# Shift on top of func's constraints: the test pins' case analysis as the
+# shift constraints set it, and the scan inputs free, with the tester's
+# strobe at the core clock's edge as there. func holds the scan inputs at 0,
+# so with that alone the paths from them were never timed: the sixth routed
+# chip's repair stage read shift hold at +0.076 ns, and sign-off found
+# -0.142 ns from scan_in[0] into partition 0 (runs/chip_route_8.rst).
+set scan_inputs [get_ports {scan_in[*]}]
+set_input_delay -clock core_clk 0.0 $scan_inputs
+proc enter_shift {} {
+  set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 1 [get_ports scan_en]
+  unset_case_analysis $::scan_inputs
+}
+proc leave_shift {} {
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 $::scan_inputs
+}
+
+# worst slack of the core and link clocks in func, and of hold in shift
+proc misses {} {
+  global lanes
+  set setup 1e9
+  set hold 1e9
+  foreach clock {core_clk host_rx_clk host_tx_clk} {
+    foreach corner {slow fast} {
+      set setup [expr {min($setup, [lindex [slack_of max $corner -to [get_clocks $clock]] 0])}]
+      set hold [expr {min($hold, [lindex [slack_of min $corner -to [get_clocks $clock]] 0])}]
+    }
+  }
+  enter_shift
+  set shift_hold 1e9
+  foreach corner {slow fast} {
+    set shift_hold [expr {min($shift_hold, [lindex [slack_of min $corner -to [get_clocks core_clk]] 0])}]
+  }
+  leave_shift
+  return [list $setup $hold $shift_hold [check_antennas]]
+}
+
+# slew, capacitance and fanout misses at the slow corner, the lane capture's
+# fixed group and the pads' own pins aside, as sign-off judges pads by their
+# board load
+proc electrical_misses {} {
+  set count 0
+  foreach kind {max_slew max_capacitance max_fanout} {
+    sta::redirect_string_begin
+    report_check_types -$kind -violators -corner slow
+    set text [sta::redirect_string_end]
+    foreach line [split $text \n] {
+      if {![string match *VIOLATED* $line]} continue
+      regexp {^\s*(\S+)} $line -> pin
+      if {[string match u_pad_* $pin] || [string match *u_capture* $pin]} continue
+      incr count
+    }
+  }
+  return $count
+}
+
+set_routing_layers -signal Metal2-TopMetal2 -clock Metal4-Metal5
+foreach {layer adjustment} {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.2 TopMetal2 0.2} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# the stage's end on this pass's database: the antenna report, and nets
+# renamed where an instance has the same name
+proc finish {} {
+  set block [ord::get_db_block]
+  check_antennas -report_file $::build/reports/5_3_eco_antennas.rpt
+  foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      $net rename [$net getName]_net
+    }
+  }
+  write_db $::build/5_3_eco.odb
+  set file [open $::state_file w]
+  puts $file "set done 1"
+  close $file
+  exit 0
+}
+
+set_thread_count $::env(PHRAE_DDM_ROUTE_THREADS)
+exec env EXTRACT_ODB=$spef_stem.odb EXTRACT_SPEF_STEM=$spef_stem \
+  openroad -exit -no_init -no_splash -threads $::env(PHRAE_DDM_ROUTE_THREADS) \
+  $::env(PHRAE_DDM_FLOW)/extract.tcl > $build/logs/5_3_eco_extract_$pass.log 2>@1
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner ${spef_stem}_$corner.spef
+}
+set parasitics extracted
+set stage 5_3_eco_pass$pass
+source $::env(PHRAE_DDM_FLOW)/report.tcl
+set found [misses]
+lassign $found setup hold shift_hold antennas
+if {$pass == 1} {
+  lassign [arrival_ranges [sink_arrivals $partition_pins $band_latency]] - top_max - partition_max
+  set target [expr {min(max($top_max, $partition_max), $ceiling)}]
+}
+set ::balance_dry 1
+set clock_short [tcl::mathop::+ {*}[rebalance $pad_net $partition_pins $band_latency $target $balance_step]]
+set ::balance_dry 0
+lassign [arrival_ranges $::balance_arrivals] top_min top_max partition_min partition_max
+set electrical [electrical_misses]
+lappend found $clock_short $electrical
+utl::report [format "repair pass %d: setup %.3f ns, hold %.3f ns, shift hold %.3f ns, %d antenna nets" \
+  $pass $setup $hold $shift_hold $antennas]
+utl::report [format "repair pass %d: core clock top %.3f to %.3f ns, partition registers %.3f to %.3f ns, target %.3f ns, %d balancing buffers short" \
+  $pass [expr {$top_min * 1e9}] [expr {$top_max * 1e9}] [expr {$partition_min * 1e9}] [expr {$partition_max * 1e9}] \
+  [expr {$target * 1e9}] $clock_short]
+utl::report "repair pass $pass: $electrical slew, capacitance and fanout misses at the slow corner"
+if {$setup >= 0 && $hold >= 0 && $shift_hold >= 0 && $antennas == 0 && $clock_short <= $clock_settled && $electrical == 0} finish
+if {$pass > $passes} {
+  utl::warn FLW 43 "repair stopped at its limit of $passes passes"
+  finish
+}
+# A pass that moves the clock repairs no timing: the timer reads the nets
+# that the balancing changed as wires of no length, and on a trial that
+# repaired hold in the same pass the hold buffers went onto bank 3's SRAM
+# inputs, whose setup then missed by 1.06 ns on the next extraction.
+set clock_pass [expr {$clock_short > $clock_settled && $clock_passes < $clock_pass_limit}]
+if {$clock_pass} {
+  incr clock_passes
+}
+# a timing pass is judged against the timing pass before it
+if {!$clock_pass && $previous ne ""} {
+  lassign $previous last_setup last_hold last_shift_hold last_antennas last_clock_short last_electrical
+  if {min($setup, 0) <= min($last_setup, 0) && min($hold, 0) <= min($last_hold, 0)
+      && min($shift_hold, 0) <= min($last_shift_hold, 0) && $antennas >= $last_antennas
+      && $clock_short >= $last_clock_short && $electrical >= $last_electrical} {
+    utl::warn FLW 44 "repair stopped: pass [expr {$pass - 1}] gained nothing"
+    finish
+  }
+}
+if {$clock_pass} {
+  set previous ""
+} else {
+  set previous $found
+}
+
+set before {}
+foreach net [$block getNets] {
+  dict set before [$net getName] [net_pins $net]
+}
+remove_fillers
+set locked {}
+set before_masters {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend locked $inst
+    dict set before_masters [$inst getName] [[$inst getMaster] getName]
+  }
+}
+
+# The clock first: leaf buffers whose loads see more than 0.2 ns at the
+# slow corner go up a size (sign-off's bar is 150 ps at typical), and then
+# every branch a step or more ahead of the target gets its buffers.
+# A buffer at the loads of each long clock wire, for the clock pins that
+# the typical corner's bar fails, was tried and is left out: bank 7's
+# gates, each at the end of a wire of 770 and 1,270 um, came 0.31 and
+# 0.40 ns later on the next extraction, bank 7 was already the latest
+# branch, and the chip-wide spread grew (runs/chip_eco_4.rst).
+# The balancing is counted once on this pass's extraction (rebalance in
+# balance.tcl): a net whose pins change loses its extracted parasitics and
+# reads as a wire of no length, so balancing again on the new arrivals in
+# the same pass overshot. On a trial that did, seven rounds added 986
+# buffers, and the next extraction put the partitions up to 0.24 ns after
+# the target and some top sinks 0.6 ns before it. Each pass's extraction
+# shows what is left for the next.
+if {$clock_pass} {
+  set resized [size_clock_leaves $block 0.2]
+  lassign [rebalance $pad_net $partition_pins $band_latency $target $balance_step] removed inserted
+  lassign [arrival_ranges [sink_arrivals $partition_pins $band_latency]] top_min top_max partition_min partition_max
+  utl::report [format "repair pass %d, clock: %d clock leaf buffers sized up, %d balancing buffers out and %d in; top %.3f to %.3f ns, partition registers %.3f to %.3f ns as the pass reads them" \
+    $pass $resized $removed $inserted [expr {$top_min * 1e9}] [expr {$top_max * 1e9}] \
+    [expr {$partition_min * 1e9}] [expr {$partition_max * 1e9}]]
+} else {
+  utl::report "repair pass $pass, timing"
+}
+
+# Slew, capacitance and fanout on the extracted routes: the clock gates'
+# copies lengthen the scan enable's nets, whose repeaters the placement's
+# repair had sized for one gate (u_bank1's gates' SCE at 4.23 ns against
+# 2.51 ns on runs/chip_route_7.rst). One trial on that database repaired
+# all with 27 buffers and 6 resized cells. The margin is 20%: a margin of
+# 10% aims 10% below each limit, and on the first whole run a map bank's
+# data pin ended 15% above that aim after the later passes' routing,
+# 0.616 ns against the SRAM's 0.595 ns (runs/signoff_run_1.rst).
+unset_case_analysis $test_pins
+guarded_repair repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 $test_pins
+
+# Setup is repaired by sizing alone: buffering a routed net stopped on nets
+# whose rebuilt routes missed a pin (RSZ-0074). Hold buffers go in first.
+if {!$clock_pass} {
+  set_false_path -from $lanes
+  set_false_path -to $link_outputs
+  guarded_repair repair_timing -hold -hold_margin $::env(PHRAE_DDM_ECO_HOLD_MARGIN) -verbose
+  guarded_repair repair_timing -setup -setup_margin $::env(PHRAE_DDM_ECO_SETUP_MARGIN) -sequence "sizeup,swap" -verbose
+
+  # In shift the test clock muxes put every register on the core clock, and the
+  # synchronizers' hold, which func leaves to its exceptions between clocks, is
+  # timed. The shift constraints' case analysis on top of func's leaves those
+  # paths on one clock, so hold is repaired once more with it; setup is then
+  # judged at the core clock's func period, which only makes the repair warier.
+  enter_shift
+  guarded_repair repair_timing -hold -hold_margin $::env(PHRAE_DDM_ECO_HOLD_MARGIN) -verbose
+  leave_shift
+  unset_path_exceptions -from $lanes
+  unset_path_exceptions -to $link_outputs
+}
+
+# Cells already placed are LOCKED through legalization, so that only the
+# repair's new and resized cells move and the rest keep the places that the
+# extraction was made on.
+# Cells other than repeaters in a channel, from any stage, move out too.
+set offenders [channel_offenders $block]
+foreach inst $locked {
+  set name [$inst getName]
+  if {[dict exists $before_masters $name] && [dict get $before_masters $name] eq [[$inst getMaster] getName]
+      && $inst ni $offenders} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+clear_channels $block
+harden_channels $block
+detailed_placement -max_displacement {1500 1500}
+soften_channels $block
+foreach inst $locked {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# Every cell must have access to its pins before the pass's routing, which
+# would stop the stage in the same way. The access is checked in a session
+# of its own (access.tcl), and a cell without it moves 20 um along its
+# row, the others held, up to three times.
+for {set attempt 1} {1} {incr attempt} {
+  set access_log $build/logs/5_3_eco_access_${pass}_$attempt.log
+  write_db $build/5_3_eco_access.odb
+  catch {exec env ACCESS_ODB=$build/5_3_eco_access.odb \
+    openroad -exit -no_init -no_splash -threads $::env(PHRAE_DDM_ROUTE_THREADS) \
+    $::env(PHRAE_DDM_FLOW)/access.tcl > $access_log 2>@1}
+  set access_file [open $access_log]
+  set access_text [read $access_file]
+  close $access_file
+  set blocked {}
+  foreach {- name} [regexp -all -inline {No access point for (\S+)/\S+} $access_text] {
+    set inst [$block findInst [string map {\\ {}} $name]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 47 "pin access: no cell $name in the database"
+    }
+    if {$inst ni $blocked} { lappend blocked $inst }
+  }
+  if {![llength $blocked]} {
+    if {![regexp -line {^pin access: complete$} $access_text]} {
+      utl::error FLW 48 "pin access check ended without a verdict, log $access_log"
+    }
+    break
+  }
+  if {$attempt > 3} {
+    utl::error FLW 49 "pin access: [llength $blocked] cells still without access after three moves"
+  }
+  utl::report "repair pass $pass: [llength $blocked] cells without pin access moved: [lmap inst $blocked {$inst getName}]"
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $blocked} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  foreach inst $blocked {
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + ($attempt % 2 ? 20000 : -40000)}] $y
+  }
+  harden_channels $block
+  detailed_placement -max_displacement {1500 1500}
+  soften_channels $block
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+file delete $build/5_3_eco_access.odb
+
+# Only the nets that the pass changed lose their detailed wires, and the
+# whole chip is routed globally again. The incremental global routing
+# (global_route -start_incremental and -end_incremental around the edits)
+# left nets that the pass had made without guides: 86 balancing nets in the
+# sixth routed chip's second pass, and 560 of 1,524 changed nets in its
+# third, which then needed a whole new global routing and a second detailed
+# routing each (runs/chip_route_8.rst). The cause was not found.
+set changed [destroy_changed_wires $before]
+utl::report "repair pass $pass: $changed nets changed"
+# No congestion report file: the global router keeps only a pointer to
+# the name and passes it on again at later reroutes in the session (the
+# antenna repair's), after the Tcl string may have gone. That is the
+# likely source of the files named after net pin lists and stray bytes
+# that appeared in the working folder during this stage; a run without
+# the report has not yet confirmed it.
+global_route -allow_congestion
+
+# Diodes on the global routes of the changed nets and on the detailed
+# routes of the others, after the legalization: repair_antennas takes the
+# pin access of every cell, and on two trials it stopped the stage from a
+# worker thread (DRT-0073) on repair_design's new buffers, which stood
+# where the repair had put them, off the rows. A diode that its legalizer
+# can't place (DPL-0036) ends the round, not the stage. Its reroute of the
+# diodes' nets allows congestion as the global routing does: without it
+# the guides were marked congested after an overflow in a fourth pass,
+# and the detailed router refused them (DRT-0352, runs/chip_eco_4.rst).
+if {[catch {repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -allow_congestion} message]} {
+  utl::warn FLW 45 "antenna repair in pass $pass stopped: $message"
+}
+check_placement -verbose
+destroy_changed_wires $before
+
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+set route_args [list -droute_end_iter 64 -output_drc $build/reports/5_3_eco_drc_$pass.rpt -verbose 1]
+if {[catch {detailed_route {*}$route_args} message]} {
+  # Should the router still stop on a wire that it has read back, every
+  # signal net is routed again from its global route.
+  utl::warn FLW 46 "detailed routing of the changed nets stopped: $message; every signal net is routed again"
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route {*}$route_args
+}
+
+# The new detailed routes break the antenna rule on nets of their own: the
+# sixth routed chip's passes found 11, 7, 17 and 1 such nets after routing,
+# the last of them left at the pass limit. Up to two rounds put diodes on
+# them and route those nets again.
+for {set round 1} {$round <= 2} {incr round} {
+  set violations [check_antennas]
+  if {!$violations} break
+  utl::report "repair pass $pass: $violations antenna nets after routing, diode round $round"
+  set before_diodes {}
+  foreach net [$block getNets] {
+    dict set before_diodes [$net getName] [net_pins $net]
+  }
+  remove_fillers
+  if {[catch {repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -allow_congestion} message]} {
+    utl::warn FLW 45 "antenna repair in pass $pass, round $round, stopped: $message"
+  }
+  check_placement -verbose
+  destroy_changed_wires $before_diodes
+  global_route -allow_congestion
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+  detailed_route {*}$route_args
+}
+
+# A net that the router leaves without wires, with no violation reported,
+# gets a global route from a whole new global routing and one more
+# routing, as a signal net at the second try; the stage stops if any is
+# still left. The sixth pass's third run of the stage stopped here on the
+# 86 balancing nets of its second pass, clock nets from insert_buffer that
+# the incremental global routing had left without guides, while the 78 of
+# its first pass had been routed; an incremental round on them alone
+# routed none.
+for {set retry 1} {![design_is_routed]} {incr retry} {
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    lappend unrouted $net
+  }
+  utl::report "repair pass $pass: [llength $unrouted] nets without wires: [lmap net [lrange $unrouted 0 19] {$net getName}]"
+  if {$retry > 2} {
+    utl::error FLW 42 "the design has unrouted nets after repair pass $pass"
+  }
+  if {$retry == 2} {
+    foreach net $unrouted {
+      $net setSigType SIGNAL
+    }
+  }
+  global_route -allow_congestion
+  detailed_route {*}$route_args
+}
+
+write_db $build/5_3_eco_pass[expr {$pass + 1}].odb
+set file [open $state_file w]
+puts $file [list set done 0]
+puts $file [list set target $target]
+puts $file [list set clock_passes $clock_passes]
+puts $file [list set previous $previous]
+close $file
