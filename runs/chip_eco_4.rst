@@ -237,3 +237,57 @@ whenever the estimator has a source and the database is edited outside a
 repair. The placement estimate is taken out again; the retry of refused
 repairs stays for the case of the third trial, untried; so does the 20%
 slew and capacitance margin of 4a3cf42.
+
+One session per pass (68a8edc)
+------------------------------
+
+At 68a8edc each pass runs in an OpenROAD session of its own
+(``flow/phrae_ddm/eco_pass.tcl``, driven by ``flow/phrae_ddm/eco.tcl``).
+The trial ran the stage (``make -o build/phrae_ddm/5_2_route.odb
+build/phrae_ddm/5_3_eco.odb``) on the routed database of the first whole
+run (``signoff_run_1.rst``), with the balancing below long nets of caa9656
+and the 20% margin of 4a3cf42 in it. It was stopped in the routing of its
+sixth pass, once the cause below was found:
+
+.. code-block:: text
+
+   repair pass 1: setup -0.570 ns, hold -0.681 ns, shift hold -0.681 ns, 129 antenna nets
+   repair pass 1: core clock top 3.376 to 4.359 ns, partition registers 3.627 to 3.721 ns, target 4.359 ns, 55 balancing buffers short
+   repair pass 2: setup -0.754 ns, hold -0.646 ns, shift hold -0.646 ns, 0 antenna nets
+   repair pass 2: core clock top 3.586 to 4.395 ns, partition registers 4.264 to 4.359 ns, target 4.359 ns, 268 balancing buffers short
+   repair pass 3: setup -1.001 ns, hold -0.269 ns, shift hold -0.269 ns, 0 antenna nets
+   repair pass 3: core clock top 3.885 to 4.394 ns, partition registers 4.264 to 4.358 ns, target 4.359 ns, 606 balancing buffers short
+   repair pass 4: setup -1.631 ns, hold -0.237 ns, shift hold -0.237 ns, 0 antenna nets
+   repair pass 4: core clock top 4.045 to 4.433 ns, partition registers 4.269 to 4.364 ns, target 4.359 ns, 98 balancing buffers short
+   repair pass 4: 6 slew, capacitance and fanout misses at the slow corner
+   repair pass 5: setup -1.062 ns, hold 0.066 ns, shift hold 0.066 ns, 3 antenna nets
+   repair pass 5: 17 slew, capacitance and fanout misses at the slow corner
+   repair pass 6: setup -1.025 ns, hold 0.100 ns, shift hold 0.100 ns, 0 antenna nets
+   repair pass 6: core clock top 4.011 to 4.440 ns, partition registers 4.270 to 4.364 ns, target 4.359 ns, 70 balancing buffers short
+   repair pass 6: 14 slew, capacitance and fanout misses at the slow corner
+
+No pass met EST-0104. The clock settled after three clock passes with the
+nominal top spread at 0.43 ns, but setup got worse in each timing pass's
+extraction than its repair had reckoned:
+
+- Pass 5's extraction, worst path, -1.062 ns into
+  ``u_bank3.read_data[0]``: pass 4's hold repair had put
+  ``hold27203`` (``sg13g2_dlygate4sd3_1``) at the driver of a net whose one
+  load stands 1,500 um away, and the extraction gave it 0.356 pF and
+  2.31 ns. Hold had been needed on bank 3's SRAM data inputs, whose clock
+  arrives 0.35 ns after the bank pipeline's at the fast corner.
+- Pass 5's setup repair began at -0.357 ns, not -1.062 ns, and the
+  repairs warned ``EST-0027 no estimated parasitics. Using wire load
+  models``: a net that a repair makes or changes has no extracted
+  parasitics and reads as a wire of no length.
+- Pass 6's extraction, worst path, -1.025 ns into
+  ``u_reg_block.reg_rdata[0]``: pass 5's repair had put in
+  ``fanout28243`` (``sg13g2_buf_1``) for a fanout miss, and the extraction
+  gave it 0.281 pF, 1.45 ns of slew and 1.15 ns of delay.
+
+The cause is therefore the repairs' view of the nets that they change, not
+the passes' sessions. Each pass now estimates every net from placement
+after its clock edits and reads the extraction again over the estimate, so
+that only changed nets keep a placement wire; the estimate cannot come
+before the clock edits, since an edit outside a repair then stops the next
+one (the fourth trial above).

@@ -296,6 +296,21 @@ if {$clock_pass} {
   utl::report "repair pass $pass, timing"
 }
 
+# The repairs see every net that they make or change with a wire from
+# placement, and every other net as extracted. Without the estimate, a new
+# net reads as a wire of no length (EST-0027): on a trial at 68a8edc a hold
+# buffer (sg13g2_dlygate4sd3_1) went in at the driver of a 1,500 um net in
+# bank 3 and a fanout buffer (sg13g2_buf_1) at a 0.28 pF load in the
+# register block, and the next extraction put 2.3 and 1.1 ns on them; setup
+# read -0.357 ns to the repair and -1.025 ns on the next extraction
+# (runs/chip_eco_4.rst). The estimate comes after the clock edits, since
+# with it in force an edit outside the repairs makes the next one refuse to
+# start (EST-0104), and the extraction is read again over it.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner ${spef_stem}_$corner.spef
+}
+
 # Slew, capacitance and fanout on the extracted routes: the clock gates'
 # copies lengthen the scan enable's nets, whose repeaters the placement's
 # repair had sized for one gate (u_bank1's gates' SCE at 4.23 ns against

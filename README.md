@@ -224,10 +224,12 @@ Other targets: `make cases` regenerates `tests/cases/` from the model, and
 each level's stages, with a database after each stage in `build/`. A stage is
 rebuilt when the content of its inputs changes. The chip's repair stage
 (`flow/phrae_ddm/eco.tcl`) works in passes on the detailed routes. Each
-pass extracts them in a session of its own. Up to three clock passes
-balance the core clock on that extraction, with no new pin on a clock net
-that spans more than 400 um; the timing passes then repair hold in func and in shift (the scan inputs
-timed from the tester's strobe) and setup by sizing. Every pass moves any
+pass (`flow/phrae_ddm/eco_pass.tcl`) runs in an OpenROAD session of its own
+from the database that the pass before it wrote, and extracts that database
+in another session. Up to three clock passes balance the core clock on that
+extraction, with no new pin on a clock net that spans more than 400 um; the
+timing passes then repair hold in func and in shift (the scan inputs timed
+from the tester's strobe) and setup by sizing. Every pass moves any
 cell but a repeater out of the partition channels, routes the whole chip
 globally again, reroutes only the nets that it changed, and puts diodes on
 antenna nets before and after that routing. The stage stops when nothing
