@@ -177,6 +177,183 @@ proc electrical_misses {} {
   return $count
 }
 
+# The extraction read again over the session's edits: a net that a repair
+# evaluated but left as it was is timed as extracted once more, and a
+# changed net keeps what the estimator gave it.
+proc read_extraction {} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner ${::spef_stem}_$corner.spef
+  }
+}
+
+# Hold misses that the repairs leave. On the second whole run
+# (runs/signoff_run_2.rst) the hold repair of passes 5 and 6 reported every
+# endpoint met, with nothing inserted at one scan data input,
+# u_front.u_filter_bank.u_branch.branch_imag[10]$_DFF_P_/SCD, and the next
+# extraction read it at -0.015 and then -0.007 ns; shift hold at
+# u_band0/scan_in[0] stayed at -0.120 ns the same way. A trial on that run's
+# last pass database showed the cause: when the repair weighs a buffer on a
+# net, the estimator takes the net from placement, here 0.146 pF against
+# the extraction's 0.07 pF, and the driver's added delay (0.21 to 0.32 ns)
+# covers the miss in the repair's view. Read again from the extraction,
+# the miss came back, and the repair again inserted nothing. So after the
+# repairs and the extraction read again, each endpoint still under the
+# margin gets a delay cell at its pin, one a round, up to three, while its
+# setup slack at the slow corner stays above 1.5 ns; the extraction is read
+# again after each round, so that the driver's net is timed as extracted.
+proc place_hold_delays {margin} {
+  set placed 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set misses {}
+    foreach corner {fast slow} {
+      foreach end [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
+                     -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $margin] {
+        set pin [$end pin]
+        set name [get_full_name $pin]
+        if {[string match *u_capture* $name]} continue
+        dict set misses $name $pin
+      }
+    }
+    if {![dict size $misses]} break
+    set inserted 0
+    dict for {name pin} $misses {
+      set setup 1e9
+      foreach end [find_timing_paths -path_delay max -corner slow -to $pin -group_path_count 1 -endpoint_path_count 1] {
+        set setup [sta::time_sta_ui [$end slack]]
+      }
+      if {$setup < 1.5} {
+        utl::warn FLW 55 "hold miss at $name left: setup slack $setup ns"
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || $iterm eq ""} {
+        utl::warn FLW 56 "hold miss at $name left: not a cell pin"
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name hold_delay -net_name hold_delay_net
+      incr inserted
+    }
+    incr placed $inserted
+    read_extraction
+    if {!$inserted} break
+  }
+  return $placed
+}
+
+# Slew and capacitance misses that repair_design leaves: on the first and
+# second whole runs it never changed the net of
+# u_bank2.u_sram.u_macro/B_DIN[20] (0.616 and 0.617 ns against the SRAM's
+# 0.595 ns at slow), a buffer 300 um from the pin, with 20% margin asked,
+# and a trial on the second run's last pass database repeated it. The
+# driver of each pin still over its limit goes up a size, up to two rounds.
+proc size_electrical_drivers {} {
+  set sized 0
+  for {set round 1} {$round <= 2} {incr round} {
+    set drivers {}
+    foreach kind {max_slew max_capacitance} {
+      sta::redirect_string_begin
+      report_check_types -$kind -violators -corner slow
+      set text [sta::redirect_string_end]
+      foreach line [split $text \n] {
+        if {![string match *VIOLATED* $line]} continue
+        regexp {^\s*(\S+)} $line -> name
+        if {[string match u_pad_* $name] || [string match *u_capture* $name]} continue
+        set pin [get_pins $name]
+        set net [get_nets -of_objects $pin]
+        foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+          set inst [sta::sta_to_db_inst [$driver instance]]
+          if {$inst ne "NULL" && $inst ni $drivers} { lappend drivers $inst }
+        }
+      }
+    }
+    set changed 0
+    foreach inst $drivers {
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(sg13g2_\w+?)_(\d+)$} $master -> stem strength]} continue
+      set larger ""
+      foreach next {2 4 8 16} {
+        if {$next <= $strength} continue
+        if {[[ord::get_db] findMaster ${stem}_$next] ne "NULL"} {
+          set larger ${stem}_$next
+          break
+        }
+      }
+      if {$larger eq ""} {
+        utl::warn FLW 57 "[$inst getName] ($master) has no larger size"
+        continue
+      }
+      replace_cell [$inst getName] $larger
+      incr changed
+    }
+    incr sized $changed
+    read_extraction
+    if {!$changed} break
+  }
+  return $sized
+}
+
+# Setup misses that the sizing repair leaves. On the second whole run pass
+# 6's repair read u_reg_block.reg_rdata[16] at +0.143 ns after four cells
+# sized and seven pins swapped, and the next extraction read it at
+# -0.058 ns, the same as before: the repair times each net that it
+# touches on the placement estimate. A cell sized here keeps its pin
+# names, so the extraction read again after it times the new cell on the
+# wires as extracted. Each endpoint under the margin has the data path
+# stage with the largest delay that can go up a size sized up, and the
+# extraction is read again, up to four rounds.
+proc size_setup_paths {margin} {
+  set sized 0
+  for {set round 1} {$round <= 4} {incr round} {
+    set targets {}
+    foreach end [find_timing_paths -path_delay max -corner slow -group_path_count 100 \
+                   -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $margin] {
+      set pin [$end pin]
+      set name [get_full_name $pin]
+      if {[string match *u_capture* $name]} continue
+      sta::redirect_string_begin
+      report_checks -path_delay max -corner slow -to $pin -fields {cap slew} -digits 4
+      set text [sta::redirect_string_end]
+      set data 0
+      set best ""
+      set best_delay 0
+      foreach line [split $text \n] {
+        if {[string match "*data arrival time*" $line]} break
+        if {!$data} {
+          if {[regexp {/CLK \(} $line]} { set data 1 }
+          continue
+        }
+        if {![regexp {^\s*[\d.]+\s+[\d.]+\s+([\d.]+)\s+[\d.]+\s+[v^]\s+(\S+)/\S+\s+\((sg13g2_\w+?)_(\d+)\)} \
+                $line -> delay inst stem strength]} continue
+        if {[regexp {^(clkbuf_|clock_)} $inst]} continue
+        set larger ""
+        foreach next {2 4 8 16} {
+          if {$next > $strength && [[ord::get_db] findMaster ${stem}_$next] ne "NULL"} {
+            set larger ${stem}_$next
+            break
+          }
+        }
+        if {$larger ne "" && $delay > $best_delay} {
+          set best [list $inst $larger]
+          set best_delay $delay
+        }
+      }
+      if {$best ne "" && ![dict exists $targets [lindex $best 0]]} {
+        dict set targets {*}$best
+      }
+    }
+    if {![dict size $targets]} break
+    dict for {inst larger} $targets {
+      replace_cell $inst $larger
+    }
+    incr sized [dict size $targets]
+    read_extraction
+  }
+  return $sized
+}
+
 set_routing_layers -signal Metal2-TopMetal2 -clock Metal4-Metal5
 foreach {layer adjustment} {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.2 TopMetal2 0.2} {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -339,6 +516,18 @@ if {!$clock_pass} {
   enter_shift
   guarded_repair repair_timing -hold -hold_margin $::env(PHRAE_DDM_ECO_HOLD_MARGIN) -verbose
   leave_shift
+
+  # What the repairs leave, judged on the extraction and fixed directly:
+  # cells sized up on setup paths, delay cells at hold misses, and a larger
+  # driver at slew and capacitance misses (procs above).
+  read_extraction
+  set setup_sized [size_setup_paths 0.05]
+  set delays [place_hold_delays 0.05]
+  enter_shift
+  incr delays [place_hold_delays 0.05]
+  leave_shift
+  set sized [size_electrical_drivers]
+  utl::report "repair pass $pass: $delays delay cells at hold misses, $sized drivers sized up at slew and capacitance misses, $setup_sized cells sized up on setup paths, on the extraction"
   unset_path_exceptions -from $lanes
   unset_path_exceptions -to $link_outputs
 }
@@ -431,8 +620,8 @@ utl::report "repair pass $pass: $changed nets changed"
 # the name and passes it on again at later reroutes in the session (the
 # antenna repair's), after the Tcl string may have gone. That is the
 # likely source of the files named after net pin lists and stray bytes
-# that appeared in the working folder during this stage; a run without
-# the report has not yet confirmed it.
+# that appeared in the working folder during this stage; the second whole
+# run, the first without the report, left none (runs/signoff_run_2.rst).
 global_route -allow_congestion
 
 # Diodes on the global routes of the changed nets and on the detailed
