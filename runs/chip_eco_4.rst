@@ -291,3 +291,12 @@ after its clock edits and reads the extraction again over the estimate, so
 that only changed nets keep a placement wire; the estimate cannot come
 before the clock edits, since an edit outside a repair then stops the next
 one (the fourth trial above).
+
+Two short trials checked the change before a whole run took it. The first
+ran pass 1 alone (clock edits, the estimate, the extraction read over it,
+then the repairs) on the same routed database: no repair met EST-0104. The
+second ran pass 4 on the trial's pass 4 database: its setup repair began
+at -1.604 ns against that pass's extraction of -1.631 ns, and ended at
++0.170 ns. Neither trial went on to a later pass's extraction, so whether
+the repairs now hold on the extraction is shown only by the whole run
+(``signoff_run_2.rst``).

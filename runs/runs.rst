@@ -339,3 +339,25 @@ area without macros.
      - 0 (drc, without the extra rules)
      - 50,793 top cells
      - signoff_run_1.rst
+   * - signoff_run_2 (partition)
+     - ddm_band
+     - a6376b4
+     - whole ``make signoff`` from an empty build folder: SIGNOFF PASS
+     - +0.177
+     - 0
+     - +0.060
+     - not read
+     - 0 (drc)
+     - as signoff_run_1
+     - signoff_run_2.rst
+   * - signoff_run_2 (chip)
+     - phrae_ddm
+     - a6376b4
+     - whole ``make signoff`` from an empty build folder: SIGNOFF FAIL (three core clock endpoints by up to 0.060 ns and one SRAM pin's slew; lane capture open)
+     - -0.882 (lane capture); -0.058 core
+     - -12.40
+     - -0.432 (lane capture); -0.007 core, shift -0.060
+     - none in the repair stage
+     - 0 (drc, without the extra rules)
+     - 51,129 cells less fill and decap
+     - signoff_run_2.rst
