@@ -177,13 +177,31 @@ proc electrical_misses {} {
   return $count
 }
 
-# The extraction read again over the session's edits: a net that a repair
-# evaluated but left as it was is timed as extracted once more, and a
-# changed net keeps what the estimator gave it.
-proc read_extraction {} {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner ${::spef_stem}_$corner.spef
+# endpoints with setup at slow, or hold at either corner in func or in
+# shift, under the margin, the lane capture aside
+proc endpoints_under {margin} {
+  set names {}
+  foreach {side corners} {max slow min {fast slow}} {
+    foreach corner $corners {
+      foreach end [find_timing_paths -path_delay $side -corner $corner -group_path_count 1000 \
+                     -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $margin] {
+        dict set names [get_full_name [$end pin]] 1
+      }
+    }
   }
+  enter_shift
+  foreach corner {fast slow} {
+    foreach end [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
+                   -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $margin] {
+      dict set names [get_full_name [$end pin]] 1
+    }
+  }
+  leave_shift
+  set count 0
+  foreach name [dict keys $names] {
+    if {![string match *u_capture* $name]} { incr count }
+  }
+  return $count
 }
 
 # Hold misses that the repairs leave. On the second whole run
@@ -195,52 +213,63 @@ proc read_extraction {} {
 # last pass database showed the cause: when the repair weighs a buffer on a
 # net, the estimator takes the net from placement, here 0.146 pF against
 # the extraction's 0.07 pF, and the driver's added delay (0.21 to 0.32 ns)
-# covers the miss in the repair's view. Read again from the extraction,
-# the miss came back, and the repair again inserted nothing. So after the
-# repairs and the extraction read again, each endpoint still under the
-# margin gets a delay cell at its pin, one a round, up to three, while its
-# setup slack at the slow corner stays above 1.5 ns; the extraction is read
-# again after each round, so that the driver's net is timed as extracted.
-proc place_hold_delays {margin} {
+# covers the miss in the repair's view. The pins under the margin on the
+# extraction, with setup slack at the slow corner above 1.5 ns, are
+# therefore listed before the repairs, and each gets a delay cell after
+# them (place_hold_delays): one a pass, the next pass's extraction judging.
+# A search's path ends are freed by the next search, so each search's
+# endpoints are taken as names before any other timing query.
+proc hold_pins_under {margin} {
+  set names {}
+  foreach corner {fast slow} {
+    foreach end [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
+                   -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $margin] {
+      set name [get_full_name [$end pin]]
+      if {![string match *u_capture* $name] && $name ni $names} { lappend names $name }
+    }
+  }
+  set pins {}
+  foreach name $names {
+    set setup 1e9
+    foreach worst [find_timing_paths -path_delay max -corner slow -to [get_pins $name] -group_path_count 1 -endpoint_path_count 1] {
+      set setup [sta::time_sta_ui [$worst slack]]
+    }
+    if {$setup < 1.5} {
+      utl::warn FLW 74 "hold miss at $name left: setup slack $setup ns"
+      continue
+    }
+    lappend pins $name
+  }
+  return $pins
+}
+
+proc place_hold_delays {names} {
   set placed 0
-  for {set round 1} {$round <= 3} {incr round} {
-    set misses {}
-    foreach corner {fast slow} {
-      foreach end [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
-                     -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $margin] {
-        set pin [$end pin]
-        set name [get_full_name $pin]
-        if {[string match *u_capture* $name]} continue
-        dict set misses $name $pin
-      }
+  foreach name $names {
+    set pin [get_pins $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      utl::warn FLW 75 "hold miss at $name left: not a cell pin"
+      continue
     }
-    if {![dict size $misses]} break
-    set inserted 0
-    dict for {name pin} $misses {
-      set setup 1e9
-      foreach end [find_timing_paths -path_delay max -corner slow -to $pin -group_path_count 1 -endpoint_path_count 1] {
-        set setup [sta::time_sta_ui [$end slack]]
-      }
-      if {$setup < 1.5} {
-        utl::warn FLW 55 "hold miss at $name left: setup slack $setup ns"
-        continue
-      }
-      set iterm [sta::sta_to_db_pin $pin]
-      if {$iterm eq "NULL" || $iterm eq ""} {
-        utl::warn FLW 56 "hold miss at $name left: not a cell pin"
-        continue
-      }
-      lassign [$iterm getAvgXY] found x y
-      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
-        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-        -buffer_name hold_delay -net_name hold_delay_net
-      incr inserted
-    }
-    incr placed $inserted
-    read_extraction
-    if {!$inserted} break
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name hold_delay -net_name hold_delay_net
+    incr placed
   }
   return $placed
+}
+
+# a cell one size up in its family, or ""
+proc larger_master {master} {
+  if {![regexp {^(sg13g2_\w+?)_(\d+)$} $master -> stem strength]} { return "" }
+  foreach next {2 4 8 16} {
+    if {$next > $strength && [[ord::get_db] findMaster ${stem}_$next] ne "NULL"} {
+      return ${stem}_$next
+    }
+  }
+  return ""
 }
 
 # Slew and capacitance misses that repair_design leaves: on the first and
@@ -248,49 +277,34 @@ proc place_hold_delays {margin} {
 # u_bank2.u_sram.u_macro/B_DIN[20] (0.616 and 0.617 ns against the SRAM's
 # 0.595 ns at slow), a buffer 300 um from the pin, with 20% margin asked,
 # and a trial on the second run's last pass database repeated it. The
-# driver of each pin still over its limit goes up a size, up to two rounds.
+# driver of each pin over its limit on the extraction goes up a size.
 proc size_electrical_drivers {} {
+  set drivers {}
+  foreach kind {max_slew max_capacitance} {
+    sta::redirect_string_begin
+    report_check_types -$kind -violators -corner slow
+    set text [sta::redirect_string_end]
+    foreach line [split $text \n] {
+      if {![string match *VIOLATED* $line]} continue
+      regexp {^\s*(\S+)} $line -> name
+      if {[string match u_pad_* $name] || [string match *u_capture* $name]} continue
+      set net [get_nets -of_objects [get_pins $name]]
+      foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+        set inst [sta::sta_to_db_inst [$driver instance]]
+        if {$inst ne "NULL" && $inst ni $drivers} { lappend drivers $inst }
+      }
+    }
+  }
   set sized 0
-  for {set round 1} {$round <= 2} {incr round} {
-    set drivers {}
-    foreach kind {max_slew max_capacitance} {
-      sta::redirect_string_begin
-      report_check_types -$kind -violators -corner slow
-      set text [sta::redirect_string_end]
-      foreach line [split $text \n] {
-        if {![string match *VIOLATED* $line]} continue
-        regexp {^\s*(\S+)} $line -> name
-        if {[string match u_pad_* $name] || [string match *u_capture* $name]} continue
-        set pin [get_pins $name]
-        set net [get_nets -of_objects $pin]
-        foreach driver [get_pins -of_objects $net -filter "direction == output"] {
-          set inst [sta::sta_to_db_inst [$driver instance]]
-          if {$inst ne "NULL" && $inst ni $drivers} { lappend drivers $inst }
-        }
-      }
+  foreach inst $drivers {
+    set master [[$inst getMaster] getName]
+    set larger [larger_master $master]
+    if {$larger eq ""} {
+      utl::warn FLW 76 "[$inst getName] ($master) has no larger size"
+      continue
     }
-    set changed 0
-    foreach inst $drivers {
-      set master [[$inst getMaster] getName]
-      if {![regexp {^(sg13g2_\w+?)_(\d+)$} $master -> stem strength]} continue
-      set larger ""
-      foreach next {2 4 8 16} {
-        if {$next <= $strength} continue
-        if {[[ord::get_db] findMaster ${stem}_$next] ne "NULL"} {
-          set larger ${stem}_$next
-          break
-        }
-      }
-      if {$larger eq ""} {
-        utl::warn FLW 57 "[$inst getName] ($master) has no larger size"
-        continue
-      }
-      replace_cell [$inst getName] $larger
-      incr changed
-    }
-    incr sized $changed
-    read_extraction
-    if {!$changed} break
+    replace_cell [$inst getName] $larger
+    incr sized
   }
   return $sized
 }
@@ -299,59 +313,44 @@ proc size_electrical_drivers {} {
 # 6's repair read u_reg_block.reg_rdata[16] at +0.143 ns after four cells
 # sized and seven pins swapped, and the next extraction read it at
 # -0.058 ns, the same as before: the repair times each net that it
-# touches on the placement estimate. A cell sized here keeps its pin
-# names, so the extraction read again after it times the new cell on the
-# wires as extracted. Each endpoint under the margin has the data path
-# stage with the largest delay that can go up a size sized up, and the
-# extraction is read again, up to four rounds.
+# touches on the placement estimate. On each endpoint under the margin on
+# the extraction, the two data path stages with the largest delay that can
+# go up a size are sized up, before the repairs.
 proc size_setup_paths {margin} {
-  set sized 0
-  for {set round 1} {$round <= 4} {incr round} {
-    set targets {}
-    foreach end [find_timing_paths -path_delay max -corner slow -group_path_count 100 \
-                   -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $margin] {
-      set pin [$end pin]
-      set name [get_full_name $pin]
-      if {[string match *u_capture* $name]} continue
-      sta::redirect_string_begin
-      report_checks -path_delay max -corner slow -to $pin -fields {cap slew} -digits 4
-      set text [sta::redirect_string_end]
-      set data 0
-      set best ""
-      set best_delay 0
-      foreach line [split $text \n] {
-        if {[string match "*data arrival time*" $line]} break
-        if {!$data} {
-          if {[regexp {/CLK \(} $line]} { set data 1 }
-          continue
-        }
-        if {![regexp {^\s*[\d.]+\s+[\d.]+\s+([\d.]+)\s+[\d.]+\s+[v^]\s+(\S+)/\S+\s+\((sg13g2_\w+?)_(\d+)\)} \
-                $line -> delay inst stem strength]} continue
-        if {[regexp {^(clkbuf_|clock_)} $inst]} continue
-        set larger ""
-        foreach next {2 4 8 16} {
-          if {$next > $strength && [[ord::get_db] findMaster ${stem}_$next] ne "NULL"} {
-            set larger ${stem}_$next
-            break
-          }
-        }
-        if {$larger ne "" && $delay > $best_delay} {
-          set best [list $inst $larger]
-          set best_delay $delay
-        }
-      }
-      if {$best ne "" && ![dict exists $targets [lindex $best 0]]} {
-        dict set targets {*}$best
-      }
-    }
-    if {![dict size $targets]} break
-    dict for {inst larger} $targets {
-      replace_cell $inst $larger
-    }
-    incr sized [dict size $targets]
-    read_extraction
+  set names {}
+  foreach end [find_timing_paths -path_delay max -corner slow -group_path_count 100 \
+                 -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $margin] {
+    set name [get_full_name [$end pin]]
+    if {![string match *u_capture* $name]} { lappend names $name }
   }
-  return $sized
+  set targets {}
+  foreach name $names {
+    sta::redirect_string_begin
+    report_checks -path_delay max -corner slow -to [get_pins $name] -fields {cap slew} -digits 4
+    set text [sta::redirect_string_end]
+    set data 0
+    set stages {}
+    foreach line [split $text \n] {
+      if {[string match "*data arrival time*" $line]} break
+      if {!$data} {
+        if {[regexp {/CLK \(} $line]} { set data 1 }
+        continue
+      }
+      if {![regexp {^\s*[\d.]+\s+[\d.]+\s+([\d.]+)\s+[\d.]+\s+[v^]\s+(\S+)/\S+\s+\((\S+)\)} \
+              $line -> delay inst master]} continue
+      if {[regexp {^(clkbuf_|clock_)} $inst]} continue
+      set larger [larger_master $master]
+      if {$larger ne ""} { lappend stages [list $delay $inst $larger] }
+    }
+    foreach stage [lrange [lsort -real -decreasing -index 0 $stages] 0 1] {
+      lassign $stage delay inst larger
+      if {![dict exists $targets $inst]} { dict set targets $inst $larger }
+    }
+  }
+  dict for {inst larger} $targets {
+    replace_cell $inst $larger
+  }
+  return [dict size $targets]
 }
 
 set_routing_layers -signal Metal2-TopMetal2 -clock Metal4-Metal5
@@ -488,6 +487,35 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner ${spef_stem}_$corner.spef
 }
 
+# The last misses, judged on the extraction before the repairs run (procs
+# above): the two slowest stages of a setup miss up a size and the driver
+# of a slew or capacitance miss up a size now, and a delay cell at the pin
+# of each hold miss after the repairs. The next pass's extraction judges
+# them; nothing is read again in the pass, since a read after the repairs'
+# edits would hold only for the nets that they left as they were. Setup
+# and hold are fixed so only once at most 20 endpoints are left, where it
+# is the last step; before that the repairs do the bulk.
+set hold_pins {}
+if {!$clock_pass} {
+  set_false_path -from $lanes
+  set_false_path -to $link_outputs
+  set left [endpoints_under 0.05]
+  set setup_sized 0
+  if {$left <= 20} {
+    set setup_sized [size_setup_paths 0.05]
+    set hold_pins [hold_pins_under 0.05]
+    enter_shift
+    foreach name [hold_pins_under 0.05] {
+      if {$name ni $hold_pins} { lappend hold_pins $name }
+    }
+    leave_shift
+  }
+  set sized [size_electrical_drivers]
+  utl::report "repair pass $pass: $left endpoints under 0.05 ns on the extraction; $setup_sized cells sized up on setup paths, $sized drivers sized up at slew and capacitance misses, [llength $hold_pins] hold misses to take a delay cell"
+  unset_path_exceptions -from $lanes
+  unset_path_exceptions -to $link_outputs
+}
+
 # Slew, capacitance and fanout on the extracted routes: the clock gates'
 # copies lengthen the scan enable's nets, whose repeaters the placement's
 # repair had sized for one gate (u_bank1's gates' SCE at 4.23 ns against
@@ -517,19 +545,9 @@ if {!$clock_pass} {
   guarded_repair repair_timing -hold -hold_margin $::env(PHRAE_DDM_ECO_HOLD_MARGIN) -verbose
   leave_shift
 
-  # What the repairs leave, judged on the extraction and fixed directly:
-  # cells sized up on setup paths, delay cells at hold misses, and a larger
-  # driver at slew and capacitance misses (procs above).
-  read_extraction
-  set setup_sized [size_setup_paths 0.05]
-  set delays [place_hold_delays 0.05]
-  enter_shift
-  incr delays [place_hold_delays 0.05]
-  leave_shift
-  set sized [size_electrical_drivers]
-  utl::report "repair pass $pass: $delays delay cells at hold misses, $sized drivers sized up at slew and capacitance misses, $setup_sized cells sized up on setup paths, on the extraction"
   unset_path_exceptions -from $lanes
   unset_path_exceptions -to $link_outputs
+  utl::report "repair pass $pass: [place_hold_delays $hold_pins] delay cells at hold misses"
 }
 
 # Cells already placed are LOCKED through legalization, so that only the
