@@ -61,3 +61,50 @@ each setup miss and the driver of each slew or capacitance miss, lists the
 hold misses (each with setup slack above 1.5 ns at slow), and after the
 repairs puts a delay cell at each listed pin. The next pass's extraction
 judges them.
+
+Stage trial of the third version
+--------------------------------
+
+Run from the stage trial's pass 5 database and state (pass 4 as in the
+second version above), with this version of ``eco_pass.tcl``; the clock
+passes and pass 4 are therefore not this version's own.
+
+.. code-block:: text
+
+   repair pass 5: setup -0.527 ns, hold -0.016 ns, shift hold -0.120 ns, 0 antenna nets
+   repair pass 5: 20 endpoints under 0.05 ns on the extraction; 13 cells sized up on setup paths, 0 drivers sized up at slew and capacitance misses, 4 hold misses to take a delay cell
+   [WARNING FLW-0054] repair_design refused with EST-0104; the extraction is read again over a placement estimate
+   repair pass 5: 4 delay cells at hold misses
+   repair pass 6: setup -0.041 ns, hold 0.077 ns, shift hold 0.077 ns, 0 antenna nets
+   repair pass 6: 1 endpoints under 0.05 ns on the extraction; 2 cells sized up on setup paths, 0 drivers sized up at slew and capacitance misses, 0 hold misses to take a delay cell
+   repair pass 7: setup 0.143 ns, hold 0.077 ns, shift hold 0.077 ns, 0 antenna nets
+   repair pass 7: core clock top 4.037 to 4.438 ns, partition registers 4.261 to 4.353 ns, target 4.363 ns, 249 balancing buffers short
+   repair pass 7: 1 slew, capacitance and fanout misses at the slow corner
+   [WARNING FLW-0043] repair stopped at its limit of 6 passes
+
+Against the whole run's passes 5 to 7 (-0.468, -0.054, -0.058 ns setup;
+-0.015, -0.015, -0.007 ns hold; -0.120, -0.120, -0.234 ns shift hold), the
+misses now close: the hold misses in one pass, setup in two. The one miss
+left in the stage's own count is a fanout miss, which sign-off does not
+count in the same way (diodes are capacitance to it, not fanout).
+
+The connection and final stages then ran on the trial's database
+(``make -o build/phrae_ddm/5_3_eco.odb build/phrae_ddm/6_final.odb``), and
+``signoff run signoff/phrae_ddm.toml -j 6 --only slack,electrical,antenna,clocks``
+on it gave:
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed, 39 s
+   OPEN  slack        34 of 36 items passed, 74 s
+         fail setup/func/slow_1p08V_125C: -0.88226 ns (at least 0), adc_data1[2] to u_front.u_lane1.u_capture.fall_sample[2]$_DFF_P_/D; 16 of 14885 endpoints miss, by 12.34 ns in all [open: ...]
+         fail hold/func/fast_1p32V_m40C: -0.43157 ns (at least 0), adc_data1[3] to u_front.u_lane1.u_capture.fall_sample[3]$_DFF_P_/D; 16 of 14854 endpoints miss, by 5.846 ns in all [open: ...]
+   PASS  electrical   19 of 19 items passed, 74 s
+   PASS  clocks       16 of 16 items passed, 123 s
+   SIGNOFF PARTIAL phrae_ddm (not signed off): 3 passed; open: slack; not run: ...
+
+Only the 16 lane capture endpoints miss in each slack item, and shift hold
+passes. This is a partial run on a trial database built from a mix of
+versions; it shows the fix at work, not the chip signed off. The clock
+report, the flat timing, drc and lvs were not run on it. The next whole
+run, at this version, is what counts.

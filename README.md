@@ -43,14 +43,12 @@ antenna and clocks among them. Two checks fail:
   0.617 ns of slew against the SRAM's 0.595 ns at the slow corner, as on
   the first whole run.
 
-Trials on this run's last repair pass found why the repairs left each of
-them (the hold and sizing repairs time the nets that they touch on the
+Trials on this run's databases found why the repairs left each of them
+(the hold and sizing repairs time the nets that they touch on the
 placement estimate, not on the extraction, and `repair_design` never
-changed the SRAM pin's net), and the repair stage now fixes what the
-repairs leave on the extraction itself: a delay cell at each hold miss, a
-step up in size on the slowest stage of each setup miss and at each slew
-miss. On the trials these took every one of the four over its limit. This
-change came after the run and has not had a whole run.
+changed the SRAM pin's net), and the repair stage now fixes the last
+misses as its extraction shows them (`runs/chip_eco_5.rst`). This change
+came after the run and has not had a whole run.
 
 Slack is open on the lane capture (design review R1): setup -0.882 ns at
 slow and hold -0.432 ns at fast. Among the project's own checks:
@@ -238,11 +236,12 @@ from the database that the pass before it wrote, and extracts that database
 in another session. Up to three clock passes balance the core clock on that
 extraction, with no new pin on a clock net that spans more than 400 um; the
 timing passes then repair hold in func and in shift (the scan inputs timed
-from the tester's strobe) and setup by sizing. What those repairs leave
-is then judged on the extraction read again, and fixed there: the slowest
-stage of a setup miss goes up a size, a delay cell goes in at the pin of a
-hold miss, and the driver of a slew or capacitance miss goes up a size.
-Every pass moves any
+from the tester's strobe) and setup by sizing. Once at most 20 endpoints
+are left, the pass also fixes them as its extraction shows them, since the
+repairs time the nets that they touch on the placement estimate: the two
+slowest stages of a setup miss go up a size, a delay cell goes in at the
+pin of a hold miss, and the driver of a slew or capacitance miss goes up
+a size (`runs/chip_eco_5.rst`). Every pass moves any
 cell but a repeater out of the partition channels, routes the whole chip
 globally again, reroutes only the nets that it changed, and puts diodes on
 antenna nets before and after that routing. The stage stops when nothing
