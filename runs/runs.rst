@@ -361,3 +361,14 @@ area without macros.
      - 0 (drc, without the extra rules)
      - 51,129 cells less fill and decap
      - signoff_run_2.rst
+   * - chip_eco_5 (trial)
+     - phrae_ddm
+     - e212c36
+     - repair stage passes 5 to 7 from signoff_run_2's databases, then final; sign-off ``--only slack,electrical,antenna,clocks``: only the lane capture misses
+     - +0.143 core (lane capture -0.882)
+     - not read
+     - +0.077 core, shift +0.077 (lane capture -0.432)
+     - none in the repair stage
+     - not run
+     - not counted
+     - chip_eco_5.rst

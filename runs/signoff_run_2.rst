@@ -263,7 +263,8 @@ What stays open
 
 - The chip's sign-off: SIGNOFF FAIL on three core clock endpoints and one
   SRAM pin's slew, besides the lane capture. The fixes found on the trials
-  above need a whole run.
+  above, and a stage trial with them (``chip_eco_5.rst``), need a whole
+  run.
 - The repair stage ends at its pass limit.
 - Stray files with names made of net pin lists appeared in the working
   folder on earlier runs of the repair stage. This run, the first whole

@@ -47,8 +47,11 @@ Trials on this run's databases found why the repairs left each of them
 (the hold and sizing repairs time the nets that they touch on the
 placement estimate, not on the extraction, and `repair_design` never
 changed the SRAM pin's net), and the repair stage now fixes the last
-misses as its extraction shows them (`runs/chip_eco_5.rst`). This change
-came after the run and has not had a whole run.
+misses as its extraction shows them (`runs/chip_eco_5.rst`). On a trial of
+the stage from this run's pass 5, sign-off's slack, electrical, antenna and
+clocks checks on the trial's final database left only the 16 lane capture
+endpoints. This change came after the run; no whole run has been made with
+it.
 
 Slack is open on the lane capture (design review R1): setup -0.882 ns at
 slow and hold -0.432 ns at fast. Among the project's own checks:
