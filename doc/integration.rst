@@ -11,8 +11,8 @@ under "Known misses" below.
 Pad ring
 --------
 
-The die is 5,675 um by 3,305 um, 18,755,875 um2 (``runs/signoff_run_2.rst``,
-the second whole run). The pad rows
+The die is 5,675 um by 3,305 um, 18,755,875 um2 (``runs/signoff_run_3.rst``,
+the third whole run). The pad rows
 stand 140 um inside the die edge, behind the 70 um seal ring and the 70 um
 bond pads. Every pad cell has a ``bondpad_70x70`` outside it, the four corners
 take ``sg13g2_Corner`` and the gaps are closed with ``sg13g2_Filler*`` cells.
@@ -257,7 +257,7 @@ period. The tester holds ``adc_data*`` and
 ``host_rx_data`` steady while the chains shift. ``host_tx_clk`` and
 ``host_tx_data`` toggle with the shifted data and are not read. The scan
 shift simulation (``make scan-shift-chip``) returned every pattern on all ten
-chains of the database of ``runs/signoff_run_2.rst``.
+chains of the database of ``runs/signoff_run_3.rst``.
 
 Lane data window
 ----------------
@@ -266,7 +266,7 @@ The lane report (``make phrae_ddm-lane-report``, in
 ``build/phrae_ddm/timing/lane_report.rst``) gives, for each lane, the data
 window at the pads that the capture needs: the digitizer's 4.4 ns less the
 lane's worst setup and hold slack. On the final extraction of
-``runs/signoff_run_2.rst``:
+``runs/signoff_run_3.rst``:
 
 .. list-table::
    :header-rows: 1
@@ -276,20 +276,20 @@ lane's worst setup and hold slack. On the final extraction of
      - Fast corner
      - Across both corners
    * - 0
-     - 2.362 ns (setup -0.823 ns, hold +2.861 ns)
-     - 1.298 ns (setup +3.502 ns, hold -0.401 ns)
-     - 5.624 ns
+     - 2.353 ns (setup -0.810 ns, hold +2.857 ns)
+     - 1.294 ns (setup +3.510 ns, hold -0.403 ns)
+     - 5.613 ns
    * - 1
-     - 2.366 ns (setup -0.882 ns, hold +2.917 ns)
-     - 1.303 ns (setup +3.529 ns, hold -0.432 ns)
-     - 5.714 ns
+     - 2.358 ns (setup -0.874 ns, hold +2.916 ns)
+     - 1.304 ns (setup +3.529 ns, hold -0.432 ns)
+     - 5.706 ns
 
 Each corner alone fits in the 4.4 ns that the digitizer keeps stable, but no
 one chip meets both: the window that the capture needs over process and
-temperature is 5.6 to 5.7 ns: lane 0 needs its data stable 0.823 ns before
-the digitizer's window starts and 0.401 ns after it ends, lane 1 0.882 and
+temperature is 5.6 to 5.7 ns: lane 0 needs its data stable 0.810 ns before
+the digitizer's window starts and 0.403 ns after it ends, lane 1 0.874 and
 0.432 ns. With the digitizer as specified the capture misses (design review
-R1). Per-lane skew is 0.248 and 0.245 ns at slow and 0.120 and 0.122 ns at
+R1). Per-lane skew is 0.251 and 0.244 ns at slow and 0.121 and 0.122 ns at
 fast, within 0.4 ns.
 
 Host link
@@ -317,26 +317,26 @@ comes from a simulation without cell delays, so glitch power is left out.
      - Limit
      - Run
    * - chip power at the workload
-     - 125.9 mW, the four partitions counted at 23.34 mW each from their own
+     - 126.3 mW, the four partitions counted at 23.34 mW each from their own
        run
      - none
-     - ``runs/signoff_run_2.rst``
+     - ``runs/signoff_run_3.rst``
    * - partition power, each
      - 23.3 mW
      - none
-     - ``runs/signoff_run_2.rst``
+     - ``runs/signoff_run_3.rst``
    * - static IR drop, partition
      - 0.099% on VDD, 0.072% on VSS
      - 1.5% a rail
-     - ``runs/signoff_run_2.rst``
+     - ``runs/signoff_run_3.rst``
    * - static IR drop, top
-     - 1.006% on VDD, 0.883% on VSS
+     - 1.008% on VDD, 0.883% on VSS
      - 1.5% a rail
-     - ``runs/signoff_run_2.rst``
+     - ``runs/signoff_run_3.rst``
    * - static IR drop, both levels added
-     - 1.105% on VDD, 0.954% on VSS
+     - 1.107% on VDD, 0.955% on VSS
      - 3% a rail
-     - ``make ir-sum`` in ``runs/signoff_run_2.rst``
+     - ``make ir-sum`` in ``runs/signoff_run_3.rst``
 
 The top's drop is taken with ideal supplies at the VDD and VSS pads and
 leaves out the pads' own current. IOVDD and IOVSS feed no logic cell and are
@@ -448,10 +448,11 @@ the target.
 Known misses
 ------------
 
-The second whole run (``runs/signoff_run_2.rst``, commit a6376b4) signed
-the partition off (SIGNOFF PASS). The chip ended SIGNOFF FAIL on three core
-clock endpoints and one SRAM data pin's slew, besides the lane capture,
-whose slack is open. Only the lane capture stands in ``signoff/pending``.
+The third whole run (``runs/signoff_run_3.rst``, commit b01b4c3) signed
+the partition off (SIGNOFF PASS). The chip ended SIGNOFF OPEN and is not
+signed off: besides the lane capture, whose slack is open, one core clock
+endpoint misses setup inside an item that the lane capture's pending row
+holds open. Only the lane capture stands in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -461,27 +462,12 @@ whose slack is open. Only the lane capture stands in ``signoff/pending``.
      - Limit
      - Run
    * - lane capture slack (design review R1)
-     - setup -0.823 and -0.882 ns at slow, hold -0.401 and -0.432 ns at fast
-       for lanes 0 and 1 (flat); a data window of 5.624 and 5.714 ns is
-       needed
+     - setup -0.810 and -0.874 ns at slow, hold -0.403 and -0.432 ns at fast
+       for lanes 0 and 1 (lane report); a data window of 5.613 and 5.706 ns
+       is needed
      - no violation; 4.4 ns window
-     - ``runs/signoff_run_2.rst``
+     - ``runs/signoff_run_3.rst``
    * - setup, core clock
-     - -0.058 ns at ``u_reg_block.reg_rdata[16]``, slow corner
+     - -0.011 ns at ``u_bank3.read_data[21]``, slow corner
      - no violation
-     - ``runs/signoff_run_2.rst``
-   * - hold, core clock
-     - -0.007 ns at the scan data input of
-       ``u_front.u_filter_bank.u_branch.branch_imag[10]``, fast corner, both
-       modes
-     - no violation
-     - ``runs/signoff_run_2.rst``
-   * - shift hold from the scan inputs
-     - -0.060 ns from ``scan_in[6]`` into ``u_band3/scan_in[0]``, fast corner
-     - no violation
-     - ``runs/signoff_run_2.rst``
-   * - slew at a map bank's data pin
-     - 0.617 ns at ``u_bank2.u_sram.u_macro/B_DIN[20]``, slow corner, both
-       modes
-     - 0.595 ns, the SRAM's own limit
-     - ``runs/signoff_run_2.rst``
+     - ``runs/signoff_run_3.rst``

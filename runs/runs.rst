@@ -372,3 +372,36 @@ area without macros.
      - not run
      - not counted
      - chip_eco_5.rst
+   * - signoff_run_3 (partition)
+     - ddm_band
+     - b01b4c3
+     - whole ``make signoff`` from an empty build folder: SIGNOFF PASS
+     - +0.177
+     - 0
+     - +0.060
+     - not read
+     - 0 (drc)
+     - as signoff_run_1
+     - signoff_run_3.rst
+   * - signoff_run_3 (chip)
+     - phrae_ddm
+     - b01b4c3
+     - whole ``make signoff`` from an empty build folder: SIGNOFF OPEN (lane capture pending; one core clock endpoint at -0.011 ns behind the pending setup row, not signed off)
+     - -0.873 (lane capture); -0.011 core
+     - -12.32
+     - -0.432 (lane capture); +0.095 core, shift +0.095
+     - none in the repair stage
+     - 0 (drc, without the extra rules)
+     - 51,223 cells less core and I/O fill (no decap)
+     - signoff_run_3.rst
+   * - chip_eco_6 (trial)
+     - phrae_ddm
+     - b01b4c3 and the change of chip_eco_6.rst
+     - repair stage passes 6 and 7 from signoff_run_3's databases, then final; sign-off ``--only slack,electrical,antenna,clocks``: only the lane capture misses
+     - +0.138 core (lane capture -0.873)
+     - not read
+     - +0.089 core, shift +0.085 (stage's reading; lane capture -0.432)
+     - none in the repair stage
+     - not run
+     - not counted
+     - chip_eco_6.rst
