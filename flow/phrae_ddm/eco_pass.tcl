@@ -530,20 +530,33 @@ set_case_analysis 0 $test_pins
 
 # Setup is repaired by sizing alone: buffering a routed net stopped on nets
 # whose rebuilt routes missed a pin (RSZ-0074). Hold buffers go in first.
+# Each repair runs only where this pass's extraction reads a miss of its
+# kind. On the third whole run pass 6 read setup +0.138 ns, hold +0.089 ns
+# and shift hold +0.085 ns; the repairs, which aim at their margins on the
+# placement estimate, still put in five hold buffers and sized two cells.
+# One delay cell went onto u_bank3.stored_read_data[0], 0.669 ns on the path
+# to u_bank3.read_data[21], and the last pass's extraction and sign-off read
+# setup -0.011 ns there (runs/signoff_run_3.rst, runs/chip_eco_6.rst).
 if {!$clock_pass} {
   set_false_path -from $lanes
   set_false_path -to $link_outputs
-  guarded_repair repair_timing -hold -hold_margin $::env(PHRAE_DDM_ECO_HOLD_MARGIN) -verbose
-  guarded_repair repair_timing -setup -setup_margin $::env(PHRAE_DDM_ECO_SETUP_MARGIN) -sequence "sizeup,swap" -verbose
+  if {$hold < 0} {
+    guarded_repair repair_timing -hold -hold_margin $::env(PHRAE_DDM_ECO_HOLD_MARGIN) -verbose
+  }
+  if {$setup < 0} {
+    guarded_repair repair_timing -setup -setup_margin $::env(PHRAE_DDM_ECO_SETUP_MARGIN) -sequence "sizeup,swap" -verbose
+  }
 
   # In shift the test clock muxes put every register on the core clock, and the
   # synchronizers' hold, which func leaves to its exceptions between clocks, is
   # timed. The shift constraints' case analysis on top of func's leaves those
   # paths on one clock, so hold is repaired once more with it; setup is then
   # judged at the core clock's func period, which only makes the repair warier.
-  enter_shift
-  guarded_repair repair_timing -hold -hold_margin $::env(PHRAE_DDM_ECO_HOLD_MARGIN) -verbose
-  leave_shift
+  if {$shift_hold < 0} {
+    enter_shift
+    guarded_repair repair_timing -hold -hold_margin $::env(PHRAE_DDM_ECO_HOLD_MARGIN) -verbose
+    leave_shift
+  }
 
   unset_path_exceptions -from $lanes
   unset_path_exceptions -to $link_outputs

@@ -235,7 +235,10 @@ from the database that the pass before it wrote, and extracts that database
 in another session. Up to three clock passes balance the core clock on that
 extraction, with no new pin on a clock net that spans more than 400 um; the
 timing passes then repair hold in func and in shift (the scan inputs timed
-from the tester's strobe) and setup by sizing. Once at most 20 endpoints
+from the tester's strobe) and setup by sizing, each repair only where the
+pass's extraction reads a miss of its kind, since the repairs aim at their
+margins on the placement estimate and otherwise put in cells that the
+extraction shows no need for (`runs/chip_eco_6.rst`). Once at most 20 endpoints
 are left, the pass also fixes them as its extraction shows them, since the
 repairs time the nets that they touch on the placement estimate: the two
 slowest stages of a setup miss go up a size, a delay cell goes in at the
