@@ -44,8 +44,8 @@ that cell alone, and misses by 0.011 ns at slow
 The change
 ----------
 
-In ``eco_pass.tcl`` as changed after this record's run (the commit that
-follows it), each OpenROAD timing repair of a timing pass runs only where
+In ``eco_pass.tcl`` as changed after this record's run (2794412; the
+trial ran a copy that differed only in a comment), each OpenROAD timing repair of a timing pass runs only where
 the pass's extraction reads a miss of its kind: func hold when hold is below
 zero, setup when setup is, shift hold when shift hold is. ``repair_design``
 and the last-miss fixes run as before. The margins are unchanged: where a

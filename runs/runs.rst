@@ -396,7 +396,7 @@ area without macros.
      - signoff_run_3.rst
    * - chip_eco_6 (trial)
      - phrae_ddm
-     - b01b4c3 and the change of chip_eco_6.rst
+     - 2794412 (the trial's copy differed only in a comment)
      - repair stage passes 6 and 7 from signoff_run_3's databases, then final; sign-off ``--only slack,electrical,antenna,clocks``: only the lane capture misses
      - +0.138 core (lane capture -0.873)
      - not read
