@@ -89,6 +89,31 @@ the whole run had 17 at slow setup. The two misses that the stage counts
 are fanout misses; sign-off counts antenna diodes as capacitance, not
 fanout, and its electrical check passes.
 
+Repeat from pass 5
+------------------
+
+To check that a whole run at this version repeats the third run up to
+pass 5, the stage ran once more on the same copy from the run's pass 5
+database and pass 4 state, at 2794412 (whose ``eco_pass.tcl`` is the
+version that this record names), 12 threads:
+
+.. code-block:: text
+
+   repair pass 5: setup -0.020 ns, hold -0.017 ns, shift hold -0.017 ns, 0 antenna nets
+   repair pass 5: 7 endpoints under 0.05 ns on the extraction; 4 cells sized up on setup paths, 0 drivers sized up at slew and capacitance misses, 2 hold misses to take a delay cell
+   [WARNING FLW-0054] repair_design refused with EST-0104; the extraction is read again over a placement estimate
+   repair pass 5: 162 nets changed
+   repair pass 6: setup 0.138 ns, hold 0.089 ns, shift hold 0.085 ns, 0 antenna nets
+   repair pass 6: 0 nets changed
+   repair pass 7: setup 0.138 ns, hold 0.089 ns, shift hold 0.085 ns, 0 antenna nets
+   [WARNING FLW-0043] repair stopped at its limit of 6 passes
+
+The pass 6 database that it wrote is byte for byte the run's
+(``md5sum`` of both ``5_3_eco_pass6.odb``), and its slow SPEF differs only
+in the ``*DATE`` line. Passes 1 to 4 were not repeated: passes 1 to 3
+are clock passes, which run no timing repair, and pass 4 read setup, hold
+and shift hold misses on the run, so it runs all three repairs as before.
+
 This is a partial run on the whole run's databases up to pass 6; drc, lvs,
 the flat timing and the clock report were not run on it. It shows the
 change at work; the next whole run at this version is what counts.
