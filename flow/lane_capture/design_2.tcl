@@ -16,6 +16,23 @@ proc stop {message} {
   exit 2
 }
 
+# Database objects once each, in the order first met. An lsort of them
+# orders their handles, which spell the objects' memory addresses: the
+# third and fourth whole runs removed the same ties and nets in different
+# orders, so the cells built after them took other database ids, and the
+# global routing and everything after it differed from the same placed
+# chip (runs/signoff_run_4.rst).
+proc unique_objects {objects} {
+  set seen {}
+  set kept {}
+  foreach object $objects {
+    if {[dict exists $seen $object]} continue
+    dict set seen $object 1
+    lappend kept $object
+  }
+  return $kept
+}
+
 proc master {name} {
   return [[ord::get_db] findMaster $name]
 }
@@ -86,7 +103,7 @@ proc trace_pin {pad} {
     }
   }
   return [dict create pad_net $pad_net tap $tap fall_net $net main $main extra $extra \
-    ties [lsort -unique $ties] rise_flop $rise_flop fall_flop $fall_flop]
+    ties [unique_objects $ties] rise_flop $rise_flop fall_flop $fall_flop]
 }
 
 proc remove_cells {insts} {
@@ -110,7 +127,7 @@ proc clear_chain {chain} {
     }
   }
   remove_cells [concat [dict get $chain main] [dict get $chain extra] [dict get $chain ties]]
-  foreach net [lsort -unique $nets] {
+  foreach net [unique_objects $nets] {
     if {[llength [$net getITerms]] == 0} { odb::dbNet_destroy $net }
   }
 }
