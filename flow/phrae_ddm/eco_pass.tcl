@@ -67,6 +67,8 @@ set ::balance_removal_step $balance_step
 set clock_settled 10
 set clock_pass_limit 3
 set lanes [get_ports {adc_data0[*] adc_data1[*]}]
+# the kit's antenna diode, which the stage's fanout count leaves out
+set ::diode_cell sg13g2_antennanp
 set test_pins [get_ports {test_mode scan_en scan_in[*]}]
 set link_outputs [get_ports {host_tx_data[*]}]
 
@@ -160,7 +162,18 @@ proc misses {} {
 
 # slew, capacitance and fanout misses at the slow corner, the lane capture's
 # fixed group and the pads' own pins aside, as sign-off judges pads by their
-# board load
+# board load. Fanout leaves out antenna diodes, as sign-off does: the timer
+# counts them, and on the fourth whole run pass 6 read two fanout misses
+# with them, on nets that meet the limit without (runs/signoff_run_4.rst).
+proc diode_loads {pin_name} {
+  set count 0
+  set net [get_nets -of_objects [get_pins $pin_name]]
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    if {[get_property [get_cells -of_objects $load] ref_name] eq $::diode_cell} { incr count }
+  }
+  return $count
+}
+
 proc electrical_misses {} {
   set count 0
   foreach kind {max_slew max_capacitance max_fanout} {
@@ -169,8 +182,11 @@ proc electrical_misses {} {
     set text [sta::redirect_string_end]
     foreach line [split $text \n] {
       if {![string match *VIOLATED* $line]} continue
-      regexp {^\s*(\S+)} $line -> pin
+      if {![regexp {^\s*(\S+)\s+(\S+)\s+(\S+)} $line -> pin limit value]} {
+        error "electrical_misses: cannot read the line '$line'"
+      }
       if {[string match u_pad_* $pin] || [string match *u_capture* $pin]} continue
+      if {$kind eq "max_fanout" && $value - [diode_loads $pin] <= $limit} continue
       incr count
     }
   }
@@ -524,6 +540,18 @@ if {!$clock_pass} {
 # 10% aims 10% below each limit, and on the first whole run a map bank's
 # data pin ended 15% above that aim after the later passes' routing,
 # 0.616 ns against the SRAM's 0.595 ns (runs/signoff_run_1.rst).
+# repair_design counts antenna diodes as fanout, and so buffers nets that
+# meet the fanout limit without them: on the fourth whole run pass 6 read
+# no slew or capacitance miss, and repair_design buffered one such net with
+# an sg13g2_buf_1 (fanout28089), whose 1 mm of wire to its loads and four
+# diodes then read 335 fF against 300 fF at sign-off
+# (runs/signoff_run_4.rst). This is not fixed: a design-level
+# set_max_fanout of 1000 did not lift the limit (the check still read 8,
+# which the kit's Liberty sets as default_max_fanout), and two stage
+# trials, one without
+# repair_design in such a pass and one with those nets held by
+# set_dont_touch through it, stopped OpenROAD on a segmentation fault in
+# the setup repair after it (runs/chip_eco_7.rst).
 unset_case_analysis $test_pins
 guarded_repair repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 $test_pins
