@@ -405,3 +405,47 @@ area without macros.
      - not run
      - not counted
      - chip_eco_6.rst
+   * - signoff_run_4 (partition)
+     - ddm_band
+     - 55245eb
+     - whole ``make signoff`` from an empty build folder: SIGNOFF PASS
+     - +0.177
+     - 0
+     - +0.060
+     - not read
+     - 0 (drc)
+     - as signoff_run_1
+     - signoff_run_4.rst
+   * - signoff_run_4 (chip)
+     - phrae_ddm
+     - 55245eb
+     - whole ``make signoff`` from an empty build folder: SIGNOFF FAIL on electrical (one pin at 335.3 fF against 300 fF); slack open on the lane capture alone; own skew check fails at 0.883 ns; not signed off
+     - -0.864 (lane capture); +0.183 core
+     - -12.24
+     - -0.433 (lane capture); +0.098 core, shift +0.098
+     - none in the repair stage
+     - 0 (drc, without the extra rules)
+     - 51,137 cells less core and I/O fill (no decap)
+     - signoff_run_4.rst
+   * - lane_capture_repeat (trial)
+     - phrae_ddm
+     - 55245eb, then the order fix
+     - lane capture stage alone from signoff_run_4's ``4_cts.odb``, two sessions at each version: at 55245eb two different databases, both unlike signoff_run_3's and signoff_run_4's; with the fix two identical ones
+     - as signoff_run_4 (stage's own figures, same log)
+     - not read
+     - not read
+     - not routed
+     - not run
+     - same instances, masters and locations
+     - signoff_run_4.rst
+   * - chip_eco_7 (trials)
+     - phrae_ddm
+     - 55245eb plus trial changes to ``eco_pass.tcl``
+     - repair stage pass 6 from signoff_run_4's databases, four trials that kept ``repair_design`` off nets over the fanout limit only by their diodes: one stopped once repair_design had put in its buffer, two stopped OpenROAD on a segmentation fault in the setup repair, one on an error of its own script; none reached pass 7
+     - -0.139 core (pass 6's reading)
+     - not read
+     - +0.098 core, shift +0.076 (pass 6's reading)
+     - none in the repair stage
+     - not run
+     - not counted
+     - chip_eco_7.rst
