@@ -175,8 +175,9 @@ the third run's from pass 1 on (next section).
 Why this run differs from the third
 -----------------------------------
 
-The flow's products up to the clock tree stage (``4_cts.odb``) are
-byte for byte the third run's. The lane capture stage's database is not,
+The synthesis netlist and the placement, scan, clock tree and
+``4_cts.odb`` databases are byte for byte the third run's (``md5sum`` of
+both build folders; the floorplan databases were not compared). The lane capture stage's database is not,
 though its log is the same line for line and a dump of its instances,
 masters, locations and nets sorted by name is the same: its instances
 stand in another order in the database. The stage builds, times and
