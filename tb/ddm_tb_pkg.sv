@@ -2230,6 +2230,7 @@ package ddm_tb_pkg;
       expect_link_errors(0, 0, 0);
 
       lane_enable_in_reset(lane);
+      flush_keeps_held_map(lane);
     endtask
 
     task test_lane_slip();
@@ -2341,6 +2342,7 @@ package ddm_tb_pkg;
         #(40.0 * LANE_PERIOD);
       end
       expect_link_errors(0, 0, 0);
+      flush_keeps_held_map(2);
     endtask
 
     task test_run_stop();
@@ -2539,6 +2541,104 @@ package ddm_tb_pkg;
       reg_read(ADDR_LANE0_ERRORS, 3, values);
       if (values[0] != 0 || values[1] != 0 || values[2] != 0) begin
         fail($sformatf("ramp counters %0d %0d %0d after lane_en was set again", values[0], values[1], values[2]));
+      end
+    endtask
+
+    // A flush abandons the summation in progress. The next summation must sum into the map that the
+    // abandoned one used, because the other map is the held one that a readout returns.
+    // how: 0 lane 0 reset, 1 both lanes reset just after a summation's last block, 2 lane_en cleared
+    task flush_keeps_held_map(input int how);
+      logic [31:0] values[$];
+      logic [31:0] control[$];
+      logic [31:0] held[$];
+      logic [31:0] cells[$];
+      logic [31:0] status;
+      logic [31:0] value;
+      Response     response;
+      realtime     restart;
+      int          band;
+      int          start_block;
+      int          flush_block;
+      int          base;
+      int          nonzero;
+      int          changed;
+
+      band = (how + 1) % 4;
+      // after the flush in summation 1's replay, the next summation must start late enough that the
+      // readout of the held map ends before that summation's first dump
+      start_block = how == 1 ? 1400 : 7 + 11 * how;
+      flush_block = how == 1 ? start_block + 4000 + 6 : start_block + 5650 + 120 * how;
+      read_lags();
+      watchdog_limit = $realtime + 2.0e6;
+
+      // writing off ends what runs, a readout clears unread, then summations of two intervals of 2,000
+      // samples
+      reg_write1(ADDR_CTRL, CTRL_RAMP_CHECK);
+      map_read(band, status, cells, response);
+      #(0.4e5);
+      reg_write1(ADDR_CTRL, CTRL_RAMP_CHECK | CTRL_CLEAR_COUNTS);
+      values = '{32'd2000, 32'd2, 32'h5, 32'(start_block)};
+      reg_write(ADDR_N_COH, values);
+      reg_read1(band_addr(band, OFFSET_BAND_STATUS), value);
+      base = int'(value[15:0]);
+      control.push_back(CTRL_RUN | CTRL_LANE_EN | CTRL_RAMP_CHECK);
+      send_request(OP_WRITE, ADDR_CTRL, 16'd1, control);
+      restart = last_send_end;
+      recv_response(response);
+
+      // flush in summation 2, or a few blocks into it while summation 1 still replays
+      while ($realtime < restart + real'(flush_block) * BLOCK_TIME) host_idle(25);
+      if (how == 2) begin
+        reg_write1(ADDR_CTRL, CTRL_RUN | CTRL_RAMP_CHECK);
+        host_idle(20 + 5 * how);
+        send_request(OP_WRITE, ADDR_CTRL, 16'd1, control);
+        restart = last_send_end;
+        recv_response(response);
+      end else begin
+        vif.adc_rst0_n = 1'b0;
+        if (how == 1) vif.adc_rst1_n = 1'b0;
+        #(0.1e3 + 1.4e3 * how);
+        vif.adc_rst0_n = 1'b1;
+        vif.adc_rst1_n = 1'b1;
+        restart = $realtime;
+      end
+      reg_expect(ADDR_STATUS, how == 2 ? 32'h0 : 32'h4, 32'h4);
+      note($sformatf("flush %0d at block %0d of summations from block %0d, band %0d read", how, flush_block,
+                     start_block, band));
+
+      // summation 1 is held and intact
+      forever begin
+        reg_read1(band_addr(band, OFFSET_BAND_STATUS), value);
+        if (int'(value[15:0]) > base) break;
+        if ($realtime > restart + 2.0e5) begin
+          fail($sformatf("band %0d: summation 1 did not complete, BAND_STATUS %08h", band, value));
+          break;
+        end
+        host_idle(200);
+      end
+      map_read(band, status, held, response);
+      if (status != {1'b1, 15'h0, 16'(base + 1)} || held.size() != 16 * lags) begin
+        fail($sformatf("band %0d: held map status %08h with %0d cells after the flush", band, status, held.size()));
+      end
+      nonzero = 0;
+      foreach (held[index]) if (held[index] != 0) nonzero++;
+      if (nonzero < held.size() / 2) begin
+        fail($sformatf("band %0d: only %0d of %0d held cells are nonzero, too few to tell maps apart", band,
+                       nonzero, held.size()));
+      end
+
+      // the next summation has replayed and dumped its first interval, the held map reads the same
+      while ($realtime < restart + real'(start_block + 3640) * BLOCK_TIME) host_idle(25);
+      map_read(band, status, cells, response);
+      if (status != {16'h0, 16'(base + 1)}) begin
+        fail($sformatf("band %0d: status %08h once the next summation dumped an interval, expected %08h", band,
+                       status, {16'h0, 16'(base + 1)}));
+      end
+      changed = 0;
+      foreach (held[index]) if (index >= cells.size() || cells[index] != held[index]) changed++;
+      if (changed != 0) begin
+        fail($sformatf("band %0d: %0d of %0d cells of the held map changed after flush %0d", band, changed,
+                       held.size(), how));
       end
     endtask
 

@@ -120,8 +120,11 @@ module top_control (
         recording <= 1'b0;
         sample_count <= '0;
         interval_count <= '0;
+        // The abandoned summation's map goes back to the one before it, so the next start
+        // toggles onto the abandoned map and never onto the held one.
         if (recording) begin
           apply_owed <= 1'b1;
+          sum_map <= ~sum_map;
         end
       end else if (take) begin
         recording <= 1'b1;
