@@ -50,8 +50,8 @@ bench-bank-pipeline:
 	tail -3 $(BANK_BUILD)/run.log
 
 # partition alone with the top's receive register and the bench as banks: result
-# saturation, drain stall and skid buffer; LANE_DROPS and ramp counters at their limit
-UNIT_BUILD := build/h2_unit
+# saturation, drain stall and skid buffer, res_ready in every other cycle; LANE_DROPS and ramp counters at their limit
+UNIT_BUILD ?= build/h2_unit
 UNIT_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
   -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -j 4
 unit_run = $(UNIT_BUILD)/$(1)/sim $(3) > $(UNIT_BUILD)/$(1)/$(2).log 2>&1 || { tail -20 $(UNIT_BUILD)/$(1)/$(2).log; exit 1; }; \
@@ -71,6 +71,7 @@ bench-band-unit:
 	  > $(UNIT_BUILD)/counters/build.log 2>&1 || { tail -20 $(UNIT_BUILD)/counters/build.log; exit 1; }
 	$(call unit_run,band,saturation,+test=saturation)
 	$(call unit_run,band,stall,+test=stall)
+	$(call unit_run,band,alternate,+test=alternate)
 	$(call unit_run,counters,limits,)
 
 # CI places only the partition, so the chip's constraints are held to the synthesized netlist

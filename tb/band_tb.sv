@@ -596,6 +596,48 @@ module band_tb;
     end
   endtask
 
+  // res_ready high in every other cycle from the first offer of an interval on, in both phases;
+  // each pass's results must leave within the pass, so the replay never waits
+  task automatic test_alternate();
+    settings_t   settings;
+    logic [31:0] value;
+    int          length;
+
+    length = 1000;
+    settings.dop_base = 32'h0345_6789;
+    settings.dop_step = 32'h0067_89AB;
+    settings.code_step = CODE_STEP_GPS;
+    settings.code_init = 28'h51A_FFFF;
+    settings.code_phase = 32'h1234_5678;
+    settings.shift = 4'd2;
+    configure(settings);
+    make_chips(settings, 2 * length);
+
+    for (int phase = 0; phase < 2; phase++) begin
+      fork
+        record_interval(phase * length, length, 4, 1'b1, 1'(phase == 0), 1'(phase == 1), 1'b0);
+        begin
+          wait (ivl_end && smp_valid);
+          step();
+          while (!res_valid) step();
+          hold = phase == 0;
+          while (band_expected.size() > 0 || busy) begin
+            step();
+            hold = ~hold;
+          end
+          hold = 1'b0;
+        end
+      join
+      wait_idle();
+      read_register(OFFSET_MAP_CYCLES, value);
+      $display("[%0d] res_ready in every other cycle, phase %0d: MAP_CYCLES %0d, %0d results moved", cycle, phase,
+               value, results_moved);
+      if (value != 32'(8 * length)) begin
+        fail($sformatf("MAP_CYCLES %0d with res_ready in every other cycle, expected %0d", value, 8 * length));
+      end
+    end
+  endtask
+
   initial begin
     logic [31:0] value;
 
@@ -614,6 +656,7 @@ module band_tb;
     case (test_name)
       "saturation": test_saturation();
       "stall": test_stall();
+      "alternate": test_alternate();
       default: fail($sformatf("no test %s", test_name));
     endcase
 

@@ -61,7 +61,15 @@ module band_drain #(
   logic [35:0]               power;
   logic [35:0]               scaled;
 
-  logic        held;
+  logic [1:0]  slot_count;
+  logic        slot_head;
+  logic        slot_tail;
+  logic [1:0][45:0] slot;
+  logic        offered;
+  logic        offered_end;
+  logic        moved;
+  logic [1:0]  pending;
+  logic        front;
   logic        output_load;
   logic        accepted;
   logic        counting;
@@ -128,7 +136,7 @@ module band_drain #(
   // cycle where the output takes the power. The decision then depends on flops only and is
   // registered a cycle ahead, in two copies that synthesis must keep, one for the read side and
   // one for the stages.
-  assign output_load = ~held | (~res_valid & ready);
+  assign output_load = pending != 2'd2;
   assign square_pair = stage_valid[3] & stage_second[3];
   assign power_load = move & square_pair;
   assign square_pair_next = move ? stage_valid[2] & stage_second[2] : square_pair;
@@ -189,34 +197,40 @@ module band_drain #(
 
   assign scaled = power >> shift;
 
-  // res_ready is seen a cycle late, so a result is offered for one cycle and then checked
-  assign accepted = held & ~res_valid & ready;
+  // Two output slots. res_ready is seen a cycle late, so the result offered in the last cycle is
+  // taken off the front only now, and the front and res_valid follow from flops through that move.
+  assign moved = offered & ready;
+  assign pending = slot_count - {1'b0, moved};
+  assign front = slot_head ^ moved;
+  assign res_valid = pending != 2'd0;
+  assign {res_data, res_first, res_last, res_map, res_bin, res_lag, res_end} = slot[front];
+  assign accepted = moved & offered_end;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      held <= 1'b0;
-      res_valid <= 1'b0;
-    end else if (output_load) begin
-      held <= power_valid;
-      res_valid <= power_valid;
+      slot_count <= '0;
+      slot_head <= 1'b0;
+      slot_tail <= 1'b0;
+      offered <= 1'b0;
+      offered_end <= 1'b0;
     end else begin
-      res_valid <= ~res_valid;
+      slot_count <= pending + {1'b0, output_load & power_valid};
+      slot_head <= front;
+      if (output_load & power_valid) begin
+        slot_tail <= ~slot_tail;
+      end
+      offered <= res_valid;
+      offered_end <= res_end;
     end
   end
 
   always_ff @(posedge clk) begin
     if (output_load & power_valid) begin
-      res_data <= (|scaled[35:32]) ? 32'hFFFF_FFFF : scaled[31:0];
-      res_first <= power_tag[13];
-      res_last <= power_tag[12];
-      res_map <= power_tag[11];
-      res_bin <= power_tag[10:7];
-      res_lag <= power_tag[6:1];
-      res_end <= power_tag[0];
+      slot[slot_tail] <= {(|scaled[35:32]) ? 32'hFFFF_FFFF : scaled[31:0], power_tag};
     end
   end
 
-  assign busy = reading | (|stage_valid) | power_valid | held;
+  assign busy = reading | (|stage_valid) | power_valid | res_valid;
 
   // last accumulate to last result accepted
   always_ff @(posedge clk or negedge rst_n) begin
@@ -228,7 +242,7 @@ module band_drain #(
       counting <= 1'b1;
       count <= '0;
     end else if (counting) begin
-      if (accepted & res_end) begin
+      if (accepted) begin
         counting <= 1'b0;
         drain_cycles <= count;
       end else begin
