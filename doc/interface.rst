@@ -270,7 +270,7 @@ Requests
      - register write
      - first register
      - 1 to 4
-     - the values, for consecutive addresses
+     - the values, for consecutive addresses, wrapping from 0xFFFF to 0x0000
      - 0x9
    * - 0x2
      - register read
@@ -366,6 +366,8 @@ Registers
 
 Addresses are word addresses. Unmapped addresses read 0 and ignore writes,
 and writes to read-only registers are ignored. Both are still acknowledged.
+Registers without a stated reset value reset to 0. Bits outside the listed
+fields read 0 and ignore writes.
 Fields marked *shadowed* are written into a pending copy and take effect at the
 next summation start (see "Summation control"). A read returns the pending
 copy.
@@ -387,11 +389,11 @@ Chip registers
    * - 0x0001
      - ``CTRL``
      - RW
-     - [0] ``run``, [1] ``lane_en``, [2] ``ramp_check``, [3] ``clear_counts`` (reads 0, a write of 1 clears the counters and the sticky status bits)
+     - [0] ``run``, [1] ``lane_en`` (a rise is a lane start: ``n`` and the block index from 0, filter history cleared, ``SLIP`` taken; a fall stops the lane stream and abandons a summation in progress as a flush does, without setting ``slip_lost``), [2] ``ramp_check``, [3] ``clear_counts`` (reads 0; a write of 1 clears ``LANE0_ERRORS``, ``LANE1_ERRORS``, ``PAIR_ERRORS``, ``LANE_DROPS``, ``LINK_ERRORS``, ``DISCARDED``, ``slip_lost``, ``replay_overrun`` and ``overrun``, not ``map_count`` or ``unread``)
    * - 0x0002
      - ``STATUS``
      - RO
-     - [0] ``recording``, [1] ``waiting`` (a summation has stopped for new settings), [2] ``slip_lost`` (sticky), [3] ``replay_overrun`` (sticky, any partition), [11:8] ``busy`` (one bit per partition, replay or drain in progress)
+     - [0] ``recording``, [1] ``waiting`` (set when a summation stops for new settings, cleared when they are applied), [2] ``slip_lost`` (sticky), [3] ``replay_overrun`` (sticky, any partition), [11:8] ``busy`` (one bit per partition, replay or drain in progress). After the last strobe of a summation that ``run`` at 0 stops, ``recording``, ``waiting`` and ``busy`` all read 0 for two core cycles before the partitions raise ``busy``, so ``STATUS`` reads idle before that summation has completed. ``BAND_STATUS.map_count`` shows the completion.
    * - 0x0003
      - ``N_COH``
      - RW, shadowed
@@ -423,7 +425,7 @@ Chip registers
    * - 0x000A
      - ``LANE_DROPS``
      - RO
-     - [15:0] lane words dropped while a lane could not write, saturating
+     - [15:0] lane words dropped while a lane could not write, saturating, counted only while ``CTRL.lane_en`` is 1
    * - 0x000B
      - ``LINK_ERRORS``
      - RO
@@ -431,7 +433,7 @@ Chip registers
    * - 0x000C
      - ``DISCARDED``
      - RO
-     - [31:0] filter bank blocks discarded while recording was stopped with ``run`` set
+     - [31:0] filter bank blocks discarded while recording was stopped with ``run`` set. Blocks before ``START_BLOCK`` are not counted.
    * - 0x0010 to 0x001F
      - ``COEF``
      - RW
@@ -493,11 +495,11 @@ in the partition and reached through its configuration port.
    * - 0x9
      - ``MAP_CYCLES``
      - RO
-     - [15:0] cycles from the first to the last accumulate of the last interval replayed, both counted
+     - [15:0] cycles from the first to the last accumulate of the last interval replayed, both counted, saturating at 65,535
    * - 0xA
      - ``DRAIN_CYCLES``
      - RO
-     - [15:0] cycles from the last accumulate to the last result accepted on ``res_*``
+     - [15:0] cycles from the last accumulate to the last result accepted on ``res_*``, saturating at 65,535
    * - 0xB
      - ``LAGS``
      - RO
@@ -507,6 +509,9 @@ in the partition and reached through its configuration port.
 banks since reset. ``unread`` is set when a summation completes and cleared
 when a map readout of the band has sent its last cell. ``overrun`` is set when
 a summation completes while ``unread`` is still set, so that a map was lost.
+A completion during a readout sets ``overrun``, and the end of that readout
+clears ``unread`` although the newer map has not been read. The status word's
+``map_count`` tells which map a readout sent.
 ``MAP_CYCLES`` is the figure that the throughput target counts.
 
 Summation control
@@ -523,16 +528,23 @@ four partitions together. ``N_SUM`` intervals make a summation.
 At the end of each summation the chip checks whether a shadowed register has
 been written since the last apply, and whether ``run`` is still 1. If neither,
 the next summation starts with the next block and the map toggles. Otherwise
-recording stops at that strobe, the blocks that follow are discarded and
-counted in ``DISCARDED``, and ``STATUS.waiting`` is set. Once every partition
+recording stops at that strobe, and the blocks that follow are discarded and
+counted in ``DISCARDED``. If the stop is for new settings, ``STATUS.waiting``
+is set, and it is cleared when the settings are applied. Once every partition
 has finished the replay and drain of its last interval and every result has
 been written into the banks, the settings are applied and, if ``run`` is 1, the
 next summation starts with the next block. Clearing ``run`` thus always ends at
 a summation boundary.
 
-A flush of the lane FIFOs during a summation abandons it: recording stops, the
-partial interval is not replayed, and the next summation starts after the lane
-start, as above, with the block index counted from that start.
+A flush of the lane FIFOs during a summation abandons it. Recording stops, the
+partial interval is not replayed, and the next summation sums into the map
+that the abandoned one used, so the held map stays that of the last completed
+summation. The next summation starts at the first block at or after
+``START_BLOCK``, with the block index counted from the lane start, once every
+partition has finished its replay and drain and the settings are applied. A
+flush that comes while the partitions still replay therefore delays the start
+by up to the rest of that replay and its drain, at most ``8 * N_COH`` core
+cycles and the drain after the flush (about 790 blocks at ``N_COH`` 1,000).
 
 Map banks
 ---------
@@ -561,7 +573,8 @@ Band partition ports
 --------------------
 
 All ports of ``ddm_band`` are on ``core_clk``. Inputs are registered at the
-partition's edge and outputs come from flops.
+partition's edge and outputs come from flops. The result outputs come from
+one of two output slots, selected by flops.
 
 .. list-table::
    :header-rows: 1
@@ -605,7 +618,7 @@ partition's edge and outputs come from flops.
    * - ``apply``
      - in
      - 1
-     - one-cycle pulse: copy the pending settings to the active ones and clear the sample count of the interval being recorded; only given while the partition is idle
+     - one-cycle pulse: copy the pending settings to the active ones and clear the sample count of the interval being recorded; only given while the partition is idle, never with ``smp_valid``; a configuration write in the same cycle stays pending
    * - ``cfg_valid``, ``cfg_write``
      - in
      - 1
@@ -613,7 +626,7 @@ partition's edge and outputs come from flops.
    * - ``cfg_addr``
      - in
      - 4
-     - register, the band offset less 2
+     - register, the band offset less 2. Address 6 reads ``replay_overrun`` in bit 29 and 0 elsewhere, and a write of any value clears it.
    * - ``cfg_wdata``
      - in
      - 32
@@ -625,7 +638,7 @@ partition's edge and outputs come from flops.
    * - ``res_valid``, ``res_ready``
      - out, in
      - 1
-     - result handshake; a result moves in a cycle where both are 1
+     - result handshake; a result moves in a cycle where both are 1. Once ``res_valid`` is 1 it stays 1, with the same result, until that result moves, and ``res_ready`` may take any pattern
    * - ``res_data``
      - out
      - 32

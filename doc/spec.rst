@@ -168,7 +168,7 @@ A result reaches its bank in at most six core cycles without contention.
    * - Cycle
      - Stage
    * - 0
-     - partition output register (``res_*`` driven by flops)
+     - partition output slot (``res_*`` from one of two slots, selected by flops)
    * - 1
      - receive register at the partition edge
    * - 2

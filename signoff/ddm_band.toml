@@ -68,7 +68,7 @@ reason = "the top's synchronized core reset, synchronized again inside the parti
 [[coverage.exclude]]
 module = "band_drain"
 text = ["if (move) begin"]
-reason = "the stages stop only while res_ready is low, which the chip's receive register never drives because each band reaches a bank only with every eighth result while a bank grants within five cycles; with res_ready at 1 the output takes the power register in every cycle that does not offer a result, and squares come in pairs at most every other cycle"
+reason = "the stages stop only while res_ready is low, which the chip's receive register never drives because each band reaches a bank only with every eighth result while a bank grants within five cycles; with res_ready at 1 every result moves in the cycle that offers it, so an output slot is always free for the power register, and squares come in pairs at most every other cycle"
 
 [[coverage.exclude]]
 module = "band_writer"
