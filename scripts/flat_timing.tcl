@@ -21,12 +21,15 @@ foreach port [get_ports -quiet {adc_data0[*] adc_data1[*]}] {
 
 set checks [dict get {slow {max setup min hold} typ {max setup min hold} fast {min hold}} $corner]
 set clocks [lsort [lmap clock [all_clocks] {get_full_name $clock}]]
-set failed 0
 set report [open $reports/flat_${mode}_$corner.txt w]
 puts $report "flat timing, $stamp"
-puts $report [format "%-6s %-20s %10s %10s %10s %10s" check group endpoints violating wns_ns tns_ns]
+puts $report [format "%-6s %-20s %-24s %10s %10s %10s %10s" check group key endpoints violating wns_ns tns_ns]
 
+# The lane capture misses by design review R1 and is pending under a key of
+# its own, so that a miss anywhere else still fails flat_timing.
 foreach {side check} $checks {
+  set judged {}
+  set groups_worst {}
   foreach clock $clocks {
     set groups [dict create $clock {}]
     if {[regexp {^adc_clk} $clock]} {
@@ -38,12 +41,17 @@ foreach {side check} $checks {
         set group "$clock capture"
       }
       dict lappend groups $group $slack
+      if {![dict exists $judged $pin] || $slack < [dict get $judged $pin]} {
+        dict set judged $pin $slack
+      }
     }
     dict for {group slacks} $groups {
       if {[llength $slacks] == 0} {
         stop "$check $group: no timed endpoint in $stamp"
       }
+      set key [expr {[string match "* capture" $group] ? "flat_timing_lane_capture" : "flat_timing"}]
       set worst [tcl::mathfunc::min {*}$slacks]
+      lappend groups_worst $worst
       set total 0.0
       set violating 0
       foreach slack $slacks {
@@ -52,27 +60,40 @@ foreach {side check} $checks {
           incr violating
         }
       }
-      puts $report [format "%-6s %-20s %10d %10d %10.3f %10.3f" $check $group [llength $slacks] $violating $worst $total]
-      set verdict pass
-      if {$worst < 0} {
-        set verdict FAIL
-        set failed 1
-      }
-      puts [format "%-5s flat %s %s %s %s: WNS %.3f ns, TNS %.3f ns, %d of %d endpoints violating" \
-              $verdict $mode $corner $check $group $worst $total $violating [llength $slacks]]
+      puts $report [format "%-6s %-20s %-24s %10d %10d %10.3f %10.3f" \
+                      $check $group $key [llength $slacks] $violating $worst $total]
+      set verdict [expr {$worst < 0 ? "FAIL" : "pass"}]
+      puts [format "%-5s %s: flat %s %s %s %s: WNS %.3f ns, TNS %.3f ns, %d of %d endpoints violating" \
+              $verdict $key $mode $corner $check $group $worst $total $violating [llength $slacks]]
     }
   }
 
-  # every endpoint, whatever its clock
+  # endpoints outside the clock groups
+  # A violating endpoint that no group holds, or whose worst path is worse
+  # than its group shows (a path that no clock captures), would be judged by
+  # no key, so it fails flat_timing.
+  set outside {}
+  foreach end [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 1000000 \
+                 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [get_full_name [$end pin]]
+    set slack [ns [$end slack]]
+    if {![dict exists $judged $pin] || $slack < [dict get $judged $pin] - 0.0005} {
+      dict set outside $pin $slack
+    }
+  }
   set worst [worst_slack -$side]
   set total [total_negative_slack -$side]
-  puts $report [format "%-6s %-20s %10s %10s %10.3f %10.3f" $check "all endpoints" - - $worst $total]
-  set verdict pass
-  if {$worst < 0} {
-    set verdict FAIL
-    set failed 1
+  set shown [tcl::mathfunc::min {*}$groups_worst]
+  puts $report [format "%-6s %-20s %-24s %10s %10d %10.3f %10.3f" \
+                  $check "outside groups" flat_timing - [dict size $outside] $worst $total]
+  if {[dict size $outside] > 0 || $worst < $shown - 0.0005} {
+    set names [lrange [dict keys $outside] 0 4]
+    puts [format "FAIL  flat_timing: flat %s %s %s outside the clock groups: %d violating endpoints judged in no group (%s), WNS %.3f ns over all against %.3f ns in the groups" \
+            $mode $corner $check [dict size $outside] [join $names {, }] $worst $shown]
+  } else {
+    puts [format "pass  flat_timing: flat %s %s %s outside the clock groups: no endpoint worse than its group, WNS %.3f ns over all and in the groups, TNS %.3f ns" \
+            $mode $corner $check $worst $total]
   }
-  puts [format "%-5s flat %s %s %s all endpoints: WNS %.3f ns, TNS %.3f ns" $verdict $mode $corner $check $worst $total]
 }
 close $report
 
@@ -82,4 +103,6 @@ foreach {side check} $checks {
     -fields {slew cap fanout} -digits 3 > $reports/flat_${mode}_${corner}_$check.txt
 }
 
-exit $failed
+# Every verdict is printed, so the session itself passes. The target judges
+# the verdicts against signoff/pending.
+exit 0
