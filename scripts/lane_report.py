@@ -82,7 +82,7 @@ def main():
     try:
         corners = {corner: read_corner(getattr(arguments, corner), corner) for corner in CORNERS}
     except Unreadable as error:
-        print(f"FAIL  lane report: {error}")
+        print(f"FAIL  lane_report: {error}")
         return 2
 
     text = ["Lane capture", "============", ""]
@@ -97,7 +97,7 @@ def main():
         f"not exceed {SKEW_LIMIT_NS} ns at either corner.",
         "",
     ]
-    summary, verdicts, failed = [], [], False
+    summary, verdicts = [], []
     for corner, (notes, rows) in corners.items():
         text += [CORNERS[corner][0].upper() + CORNERS[corner][1:], "-" * len(CORNERS[corner]), ""]
         text += [f":{note.split(': ', 1)[0]}: {note.split(': ', 1)[1]}" for note in notes] + [""]
@@ -127,12 +127,11 @@ def main():
             text += ["", f"Skew {setup_skew:.3f} ns in the setup view and {hold_skew:.3f} ns in the hold view.", ""]
             skew_ok = skew <= SKEW_LIMIT_NS
             slack_ok = setup_slack >= 0 and hold_slack >= 0
-            failed |= not (skew_ok and slack_ok)
             summary.append([lane, corner, f"{skew:.3f}", f"{setup_slack:.3f}", f"{hold_slack:.3f}",
                             "met" if skew_ok and slack_ok else "missed"])
-            verdicts.append(f"{'pass' if skew_ok else 'FAIL'}  lane {lane} skew, {corner}: {skew:.3f} ns, "
+            verdicts.append(f"{'pass' if skew_ok else 'FAIL'}  lane_report: lane {lane} skew, {corner}: {skew:.3f} ns, "
                             f"limit {SKEW_LIMIT_NS:.3f} ns (setup view {setup_skew:.3f}, hold view {hold_skew:.3f})")
-            verdicts.append(f"{'pass' if slack_ok else 'FAIL'}  lane {lane} capture slack, {corner}: "
+            verdicts.append(f"{'pass' if slack_ok else 'FAIL'}  lane_report_capture: lane {lane} capture slack, {corner}: "
                             f"setup {setup_slack:.3f} ns, hold {hold_slack:.3f} ns, limit 0")
 
     text += ["Summary", "-------", ""]
@@ -166,7 +165,9 @@ def main():
         target.write("\n".join(text) + "\n")
     print("\n".join(verdicts))
     print(f"lane report written: {arguments.out}")
-    return 1 if failed else 0
+
+    # A miss still exits 0, since the target judges the verdicts against the pending list.
+    return 0
 
 
 if __name__ == "__main__":

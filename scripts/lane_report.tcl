@@ -47,7 +47,7 @@ foreach lane {0 1} {
 }
 close $table
 file rename -force $reports/lane_$corner.tsv.part $reports/lane_$corner.tsv
-puts "pass  lane arrivals, $stamp: 16 capture flops measured, in $reports/lane_$corner.tsv"
+puts "pass  lane_report: lane arrivals, $stamp: 16 capture flops measured, in $reports/lane_$corner.tsv"
 
 report_checks -from [get_ports {adc_data0[*] adc_data1[*]}] -path_delay min_max -group_path_count 2 \
   -format full_clock_expanded -fields {slew cap} -digits 3 > $reports/lane_${corner}_paths.txt

@@ -47,6 +47,14 @@ PHRAE_DDM_TIMING_RUN = run() { \
   return $$status; \
 }
 
+# Each own check's verdicts against signoff/pending: a failing key that is not
+# pending fails the target, and so does a pending key under which nothing
+# fails, a verdict line without a known key, or a log with no verdict.
+PHRAE_DDM_OWN_VERDICT = $(or $(PYTHON),python3) scripts/own_verdict.py --pending signoff/pending
+PHRAE_DDM_FLAT_LOGS := $(foreach mode,func shift,$(foreach corner,slow fast,$(PHRAE_DDM_TIMING)/logs/flat_$(mode)_$(corner).log))
+PHRAE_DDM_LANE_LOGS := $(foreach corner,slow fast,$(PHRAE_DDM_TIMING)/logs/lane_$(corner).log) \
+  $(PHRAE_DDM_TIMING)/logs/lane_report.log
+
 .PHONY: phrae_ddm-timing phrae_ddm-flat-timing phrae_ddm-clock-report phrae_ddm-lane-report phrae_ddm-timing-estimate
 
 # all three, every session run even after a miss
@@ -60,12 +68,15 @@ phrae_ddm-timing: $(PHRAE_DDM_TIMING_NETLISTS)
 # setup at slow, hold at slow and fast, both modes, flat across the partitions
 phrae_ddm-flat-timing: $(PHRAE_DDM_TIMING_NETLISTS)
 	@mkdir -p $(PHRAE_DDM_TIMING)/logs
+	@rm -f $(PHRAE_DDM_FLAT_LOGS)
 	@$(PHRAE_DDM_TIMING_RUN); failed=0; \
 	for mode in func shift; do \
 	  for corner in slow fast; do \
 	    run flat_$${mode}_$$corner scripts/flat_timing.tcl || failed=1; \
 	  done; \
 	done; \
+	$(PHRAE_DDM_OWN_VERDICT) --keys flat_timing,flat_timing_lane_capture --name "flat timing" \
+	  $(PHRAE_DDM_FLAT_LOGS) || failed=1; \
 	exit $$failed
 
 # core_clk insertion and chip-wide skew, lane clock insertion
@@ -76,13 +87,18 @@ phrae_ddm-clock-report: $(PHRAE_DDM_TIMING_NETLISTS)
 # the lane report for hand-off, from both corners
 phrae_ddm-lane-report: $(PHRAE_DDM_TIMING_NETLISTS)
 	@mkdir -p $(PHRAE_DDM_TIMING)/logs
-	@rm -f $(PHRAE_DDM_TIMING)/lane_slow.tsv $(PHRAE_DDM_TIMING)/lane_fast.tsv $(PHRAE_DDM_TIMING)/lane_report.rst
+	@rm -f $(PHRAE_DDM_TIMING)/lane_slow.tsv $(PHRAE_DDM_TIMING)/lane_fast.tsv $(PHRAE_DDM_TIMING)/lane_report.rst \
+	  $(PHRAE_DDM_LANE_LOGS)
 	@$(PHRAE_DDM_TIMING_RUN); failed=0; mode=func; \
 	for corner in slow fast; do \
 	  run lane_$$corner scripts/lane_report.tcl || failed=1; \
 	done; \
 	$(or $(PYTHON),python3) scripts/lane_report.py --slow $(PHRAE_DDM_TIMING)/lane_slow.tsv \
-	  --fast $(PHRAE_DDM_TIMING)/lane_fast.tsv --out $(PHRAE_DDM_TIMING)/lane_report.rst || failed=1; \
+	  --fast $(PHRAE_DDM_TIMING)/lane_fast.tsv --out $(PHRAE_DDM_TIMING)/lane_report.rst \
+	  > $(PHRAE_DDM_TIMING)/logs/lane_report.log 2>&1 || failed=1; \
+	cat $(PHRAE_DDM_TIMING)/logs/lane_report.log; \
+	$(PHRAE_DDM_OWN_VERDICT) --keys lane_report,lane_report_capture --name "lane report" \
+	  $(PHRAE_DDM_LANE_LOGS) || failed=1; \
 	exit $$failed
 
 # Timing netlists from the final databases. The flow's own netlists leave out
