@@ -96,7 +96,8 @@ ir-sum:
 # partition's views are built, and the project's own checks beside the chip's
 # sign-off; the sum of IR drop of both levels reads both sign-off reports.
 # Each background step's output goes to build/logs/ and is printed when it ends.
-SIGNOFF_SCRIPTS := handoff fourstate scan-shift-band scan-shift-chip phrae_ddm-timing ddm_band-utilization \
+# The hand-off follows the chip's timing scripts, whose lane report it hands over.
+SIGNOFF_SCRIPTS := phrae_ddm-timing handoff fourstate scan-shift-band scan-shift-chip ddm_band-utilization \
   phrae_ddm-floorplan-check
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
 SIGNOFF_FLAGS ?=

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: scripts/handoff.sh --band-results DIR --band-views DIR --chip DIR --out DIR [--threads N]
+# usage: scripts/handoff.sh --band-results DIR --band-views DIR --chip DIR --lane-report FILE --out DIR [--threads N]
 set -uo pipefail
 
 threads=2
@@ -8,13 +8,14 @@ while [ $# -gt 0 ]; do
     --band-results) band_results=${2:-} ;;
     --band-views) band_views=${2:-} ;;
     --chip) chip=${2:-} ;;
+    --lane-report) lane_report=${2:-} ;;
     --out) out=${2:-} ;;
     --threads) threads=${2:-} ;;
     *) echo "handoff: unknown option $1"; exit 2 ;;
   esac
   shift 2 || { echo "handoff: $1 needs a value"; exit 2; }
 done
-for name in band_results band_views chip out; do
+for name in band_results band_views chip lane_report out; do
   [ -n "${!name:-}" ] || { echo "handoff: --${name//_/-} is needed"; exit 2; }
 done
 
@@ -26,7 +27,7 @@ declare -A odb=([ddm_band]=$band_results/6_final.odb [phrae_ddm]=$chip/6_final.o
 declare -A spef=([ddm_band]=$band_results/6_final_%.spef [phrae_ddm]=$chip/6_final_%.spef)
 failed=0
 
-files="ddm_band.gds phrae_ddm.gds ddm_band.lef"
+files="ddm_band.gds phrae_ddm.gds ddm_band.lef lane_report.rst"
 for corner in $corners; do files+=" ddm_band_$corner.lib"; done
 for level in $levels; do
   files+=" $level.v ${level}_pg.v"
@@ -64,6 +65,7 @@ session() {
 copy "$band_results/6_final.gds" ddm_band.gds
 copy "$chip/6_final.gds" phrae_ddm.gds
 copy "$band_views/ddm_band.lef" ddm_band.lef
+copy "$lane_report" lane_report.rst
 for corner in $corners; do
   copy "$band_views/ddm_band_$corner.lib" "ddm_band_$corner.lib"
   for level in $levels; do
@@ -105,6 +107,7 @@ expect() {
 gds_header() { [ "$(head -c 4 "$1" | od -An -tx1 | tr -d ' ')" = 00060002 ]; }
 supplied() { grep -q "^module $2 " "$1" && grep -q '^ *inout VDD;' "$1" && grep -q '^ *inout VSS;' "$1"; }
 alone() { grep -q '^create_clock ' "$1" && ! grep -qE '^source|at_mean_arrival|clock_arrival' "$1"; }
+extracted() { grep -qx 'Lane capture' "$1" && grep -qx 'Data window' "$1" && ! grep -q 'placement estimates' "$1"; }
 
 for level in $levels; do
   expect $level.gds "no GDS header record" gds_header "$out/$level.gds"
@@ -118,6 +121,7 @@ for level in $levels; do
   done
 done
 expect ddm_band.lef "no MACRO ddm_band" grep -q '^MACRO ddm_band$' "$out/ddm_band.lef"
+expect lane_report.rst "no lane capture table and data window, or figures from estimates" extracted "$out/lane_report.rst"
 for corner in $corners; do
   expect ddm_band_$corner.lib "no cell ddm_band" grep -qE '^ *cell *\( *"?ddm_band"? *\)' "$out/ddm_band_$corner.lib"
 done
