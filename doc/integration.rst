@@ -345,10 +345,13 @@ not analysed.
 Hand-off views
 --------------
 
-``make handoff`` writes the views below into ``build/handoff/``, and
-``make signoff`` builds them after both final databases and GDS. The folder
-is never committed, and each run first removes the views of the last. Each file's size, digest
-and source path are listed in ``build/handoff/manifest.tsv``.
+``make handoff`` writes the 21 views below into ``build/handoff/``, and
+``make signoff`` builds them after both final databases and GDS and after
+the chip's timing scripts, so that the lane report comes from the same run.
+``make handoff`` alone writes the lane report first when it is older than
+the final netlists. The folder is never committed, and each run first
+removes the views of the last. Each file's size, digest and source path are
+listed in ``build/handoff/manifest.tsv``.
 
 .. list-table::
    :header-rows: 1
@@ -396,6 +399,12 @@ and source path are listed in ``build/handoff/manifest.tsv``.
      - the constraints that sign-off reads for each mode, read on the final
        database and written back by the timer
      - all three
+   * - lane report
+     - ``lane_report.rst``
+     - the lane report of the chip's timing scripts
+       (``build/phrae_ddm/timing/lane_report.rst``), from the final netlists
+       and extracted parasitics of both levels
+     - slow, fast
 
 .. list-table::
    :header-rows: 1
@@ -440,7 +449,10 @@ so its choice can differ. Loads are in the kit's unit, pF.
 
 ``make handoff`` fails when any view is missing, empty or not of its kind
 (GDS header, ``MACRO ddm_band``, ``cell ("ddm_band")``, SPEF header, the
-module with ``VDD`` and ``VSS``, a ``create_clock`` and no ``source``). Each
+module with ``VDD`` and ``VSS``, a ``create_clock`` and no ``source``, the
+lane capture tables and data window from extracted parasitics). The lane
+report is handed over as written even when its capture slack misses, and a
+report that was not written fails the hand-off. Each
 level's plain netlist, slow SPEF and both SDC are then read back together in a
 fresh OpenSTA session with only the kit's slow views, and any warning fails
 the target.
@@ -453,7 +465,10 @@ the partition off (SIGNOFF PASS). The chip ended SIGNOFF OPEN and is not
 signed off: its slack is open on the lane capture alone, as its pending
 rows intend, and every other sign-off check passes. Of the project's own
 checks only those that time the lane capture fail. The lane capture stands
-in ``signoff/pending``.
+in ``signoff/pending``, under ``flat_timing_lane_capture`` and
+``lane_report_capture`` for the project's own checks. Any other miss of
+flat timing or of the lane report, a core clock path or a lane's skew among
+them, fails its target and ``make signoff``.
 
 .. list-table::
    :header-rows: 1
