@@ -1647,6 +1647,30 @@ package ddm_tb_pkg;
       top_scan_chains();
     endtask
 
+    // A write to COEF 0 of more than four words. With an offset of zero or more its payload
+    // holds a good one-word write of the value to COEF 8 from that nibble on, else random
+    // nibbles. The last word of an eight-word write reads as a header of a one-word write to
+    // COEF 8, to catch a parse count that wraps.
+    function void build_long_write(ref logic [3:0] stream[$], input logic [15:0] length, input int offset,
+                                             input logic [31:0] value);
+      logic [3:0]  inner[$];
+      logic [3:0]  nibbles[$];
+      logic [31:0] values[$];
+      logic [31:0] words[$];
+      for (int index = 0; index < 8 * int'(length); index++) nibbles.push_back(4'($urandom_range(0, 15)));
+      if (offset >= 0) begin
+        values.push_back(value);
+        build_packet(inner, OP_WRITE, 16'h0018, 16'd1, values, 16'h0000);
+        foreach (inner[index]) nibbles[offset + index] = inner[index];
+      end
+      for (int word = 0; word < int'(length); word++) begin
+        words.push_back('0);
+        for (int index = 0; index < 8; index++) words[word] = {words[word][27:0], nibbles[8 * word + index]};
+      end
+      if (length == 16'd8) words[7] = 32'h0018_0001;
+      build_packet(stream, OP_WRITE, 16'h0010, length, words, 16'h0000);
+    endfunction
+
     task test_link_errors();
       logic [31:0] coef [16];
       logic [31:0] values[$];
@@ -1658,6 +1682,8 @@ package ddm_tb_pkg;
       logic [3:0]  bad_opcodes[$];
       Response     response;
       int          count [5];
+      int          first_length;
+      int          length;
 
       // crc, format and dropped requests, then the answers beyond two outstanding
       count = '{0, 0, 0, 0, 0};
@@ -1699,6 +1725,42 @@ package ddm_tb_pkg;
       send_unanswered(OP_WRITE, 16'h0010, 16'd0, none, 16'h0000);
       count[1] += 4;
       expect_silence(100);
+      expect_link_errors(count[0], count[1], count[2]);
+
+      // writes longer than four words are taken whole, with a packet or random data inside
+      stream.delete();
+      first_length = $urandom_range(5, 7);
+      for (int index = 0; index < 3; index++) begin
+        length = 5 + (first_length - 5 + index) % 3;
+        build_long_write(stream, 16'(length), $urandom_range(3, 8 * length - 23), 32'h0BAD_0000 + 32'(index));
+      end
+      build_long_write(stream, 16'd8, -1, 32'h0);
+      build_long_write(stream, 16'h0100 + 16'($urandom_range(0, 15)), -1, 32'h0);
+      build_packet(stream, OP_READ, 16'h0018, 16'd1, none, 16'h0000);
+      host_send(stream);
+      count[1] += 5;
+      add_pending(OP_READ, 16'h0018, 16'd1);
+      recv_response(response);
+      if (response.words.size() != 1 || response.words[0] != coef[8]) begin
+        fail("COEF 8 changed by a packet inside the payload of a long write");
+      end
+      expect_silence(50);
+      reg_expect(16'h0010, coef[0]);
+      expect_link_errors(count[0], count[1], count[2]);
+
+      // reads and map reads with a bad length carry no payload
+      stream.delete();
+      build_packet(stream, OP_READ, 16'h0010, 16'd6, none, 16'h0000);
+      build_packet(stream, OP_MAP_READ, 16'h0001, 16'd2, none, 16'h0000);
+      build_packet(stream, OP_READ, 16'h0018, 16'h8001, none, 16'h0000);
+      build_packet(stream, OP_READ, ADDR_ID, 16'd1, none, 16'h0000);
+      host_send(stream);
+      count[1] += 3;
+      add_pending(OP_READ, ADDR_ID, 16'd1);
+      recv_response(response);
+      if (response.words.size() != 1 || response.words[0] != CHIP_ID) begin
+        fail("read behind reads with a bad length does not return ID");
+      end
       expect_link_errors(count[0], count[1], count[2]);
 
       // a cut packet absorbs the idle nibbles that follow and fails its crc

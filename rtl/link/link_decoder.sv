@@ -35,6 +35,7 @@ module link_decoder (
   localparam logic [3:0] OPCODE_MAP = 4'h3;
   localparam logic [5:0] HEADER_NIBBLES = 6'd9;
   localparam logic [5:0] PAYLOAD_END = 6'd41;
+  localparam logic [5:0] COUNT_LIMIT = 6'd63;
 
   typedef enum logic [3:0] {
     IDLE,
@@ -135,7 +136,10 @@ module link_decoder (
             state <= IDLE;
           end else if (take) begin
             crc <= crc_next;
-            count <= count + 6'd1;
+            // the count stops short of wrapping, so a long write cannot load its header again
+            if (count != COUNT_LIMIT) begin
+              count <= count + 6'd1;
+            end
             if (count < HEADER_NIBBLES) begin
               header <= {header[27:0], entry_nibble};
             end

@@ -14,7 +14,7 @@ module link_receiver (
   localparam logic [3:0] START_SECOND = 4'h5;
   localparam logic [3:0] OPCODE_WRITE = 4'h1;
   localparam logic [6:0] LONGEST_REQUEST = 7'd45;
-  localparam logic [5:0] CRC_NIBBLES = 6'd4;
+  localparam logic [18:0] CRC_NIBBLES = 19'd4;
 
   typedef enum logic [1:0] {
     HUNT,
@@ -29,11 +29,10 @@ module link_receiver (
   logic [3:0]      header_count;
   logic [3:0]      opcode;
   logic [11:0]     length_high;
-  logic [5:0]      body_left;
+  logic [18:0]     body_left;
   logic            writing;
   logic [15:0]     length;
-  logic            length_in_range;
-  logic [5:0]      payload_nibbles;
+  logic [18:0]     payload_nibbles;
   logic            in_packet;
   logic            at_opcode;
   logic            at_last;
@@ -49,15 +48,15 @@ module link_receiver (
 
   assign nibble = rx_delay[3];
 
-  // header fields
+  // header fields; a write of any length brings its payload, which the
+  // decoder rejects when the length is out of range
   assign length = {length_high, nibble};
-  assign length_in_range = (length != 16'd0) && (length <= 16'd4);
-  assign payload_nibbles = (opcode == OPCODE_WRITE && length_in_range) ? {length[2:0], 3'b000} : 6'd0;
+  assign payload_nibbles = (opcode == OPCODE_WRITE) ? {length, 3'b000} : 19'd0;
 
   // request fifo write
   assign in_packet = state != HUNT;
   assign at_opcode = (state == HEADER) && (header_count == 4'd0);
-  assign at_last = (state == BODY) && (body_left == 6'd1);
+  assign at_last = (state == BODY) && (body_left == 19'd1);
   assign room = !fifo_blocked && (fifo_free >= LONGEST_REQUEST);
   assign fifo_valid = in_packet && (at_opcode ? room : writing);
   assign fifo_data = {at_last, at_opcode, nibble};
@@ -74,7 +73,7 @@ module link_receiver (
       header_count <= 4'd0;
       opcode <= 4'd0;
       length_high <= 12'd0;
-      body_left <= 6'd0;
+      body_left <= 19'd0;
       writing <= 1'b0;
     end else begin
       seen_start <= (state == HUNT) && (nibble == START_FIRST);
@@ -102,7 +101,7 @@ module link_receiver (
           end
         end
         default: begin
-          body_left <= body_left - 6'd1;
+          body_left <= body_left - 19'd1;
           if (at_last) begin
             state <= HUNT;
           end
