@@ -2050,6 +2050,7 @@ package ddm_tb_pkg;
       if (value[15:0] != 0) fail($sformatf("LINK_ERRORS %08h at the end", value));
 
       host_reset_queued();
+      host_reset_two_writes();
     endtask
 
     // The reset lasts the minimum of four host cycles and starts 3 ns after the given number of
@@ -2183,6 +2184,97 @@ package ddm_tb_pkg;
       reg_read1(ADDR_LINK_ERRORS, value);
       if (value != errors) fail($sformatf("LINK_ERRORS %08h after the queued responses, %08h before", value, errors));
       if (stray_nibbles != 0) fail("stray nibbles on host_tx_data");
+    endtask
+
+    // A host reset while a map reply leaves and a request waits behind it, then two four-word
+    // writes at once. The host counts only these two, and both are carried out.
+    task host_reset_two_writes();
+      Response     response;
+      logic [31:0] errors;
+      logic [31:0] value;
+      logic [31:0] old_values[$];
+      logic [31:0] values[$];
+      logic [31:0] first[$];
+      logic [31:0] second[$];
+      logic [31:0] held[$];
+      logic [31:0] none[$];
+      logic [3:0]  stream[$];
+      logic [15:0] old_length;
+      int          band;
+      int          cut;
+
+      watchdog_limit = $realtime + 4.0e5;
+      reg_read1(ADDR_LINK_ERRORS, errors);
+      for (int round = 0; round < 2; round++) begin
+        old_values.delete();
+        first.delete();
+        second.delete();
+        held.delete();
+        for (int word = 0; word < 4; word++) begin
+          held.push_back($urandom());
+          old_values.push_back($urandom());
+          first.push_back($urandom());
+          second.push_back($urandom());
+        end
+        reg_write(ADDR_COEF, old_values);
+        cut = monitor_cut;
+
+        // map read and a read or four-word write behind it
+        band = $urandom_range(0, 3);
+        old_length = round == 0 ? 16'($urandom_range(1, 4)) : 16'd4;
+        send_request(OP_MAP_READ, 16'(band), 16'd0, none);
+        if (round == 0) begin
+          send_request(OP_READ, ADDR_COEF, old_length, none);
+        end else begin
+          send_request(OP_WRITE, ADDR_COEF, old_length, held);
+        end
+        wait_map_reply($urandom_range(20, 1220));
+
+        // reset of 4 to 6 cycles, writes 8 to 11 cycles after it
+        #(3.0);
+        vif.host_rst_n = 1'b0;
+        repeat ($urandom_range(4, 6)) @(posedge vif.host_rx_clk);
+        #(3.0);
+        vif.host_rst_n = 1'b1;
+        void'(pending.pop_front());
+        band_unread[band] = 1'b0;
+        if (monitor_cut != cut + 1) fail("map reply was not on the link at the host reset");
+        host_idle($urandom_range(7, 10));
+        stream.delete();
+        build_packet(stream, OP_WRITE, 16'h0014, 16'd4, first, 16'h0000);
+        build_packet(stream, OP_WRITE, 16'h0018, 16'd4, second, 16'h0000);
+        host_send(stream);
+        add_pending(OP_WRITE, 16'h0014, 16'd4);
+        add_pending(OP_WRITE, 16'h0018, 16'd4);
+
+        // the request from before the reset, then both writes
+        recv_response(response);
+        if (round == 0) begin
+          for (int word = 0; word < int'(old_length); word++) begin
+            if (response.words.size() != int'(old_length) || response.words[word] != old_values[word]) begin
+              fail($sformatf("read held past the host reset returns wrong word %0d", word));
+            end
+          end
+        end
+        recv_response(response, 2000);
+        recv_optional(response, 2000);
+        if (response == null) fail("second write behind the host reset got no response");
+        reg_read(16'h0014, 4, values);
+        for (int word = 0; word < 4; word++) begin
+          if (values[word] != first[word]) fail($sformatf("COEF %0d after the first write behind the host reset", 4 + word));
+        end
+        reg_read(16'h0018, 4, values);
+        for (int word = 0; word < 4; word++) begin
+          if (values[word] != second[word]) fail($sformatf("COEF %0d after the second write behind the host reset", 8 + word));
+        end
+        if (round == 1) begin
+          reg_read1(ADDR_COEF, value);
+          if (value != held[0]) fail("four-word write held past the host reset did not take effect");
+        end
+      end
+      reg_read1(ADDR_LINK_ERRORS, value);
+      if (value != errors) fail($sformatf("LINK_ERRORS %08h after two writes behind a host reset, %08h before", value, errors));
+      expect_silence(50);
     endtask
 
     task test_reset_lane(input int lane);

@@ -37,40 +37,61 @@ module link_decoder (
   localparam logic [5:0] PAYLOAD_END = 6'd41;
   localparam logic [5:0] COUNT_LIMIT = 6'd63;
 
-  typedef enum logic [3:0] {
+  typedef enum logic [1:0] {
     IDLE,
     PARSE,
     CHECK,
+    HELD
+  } parse_state_t;
+
+  typedef enum logic [2:0] {
+    FREE,
     WAIT,
     ISSUE,
     ACCESS,
     MAP,
     START,
     HOLD
-  } state_t;
+  } issue_state_t;
 
-  state_t      state;
-  logic [3:0]  opcode;
-  logic [5:0]  count;
-  logic [15:0] crc;
-  logic [31:0] header;
-  logic [1:0]  word_index;
-  logic [3:0]  entry_nibble;
-  logic        entry_first;
-  logic        entry_last;
-  logic        take;
-  logic [15:0] crc_base;
-  logic [15:0] crc_next;
-  logic [1:0]  payload_word;
-  logic        length_in_range;
-  logic        format_good;
-  logic        last_word;
+  parse_state_t     parse_state;
+  issue_state_t     state;
+  logic [3:0]       parsed_opcode;
+  logic [5:0]       count;
+  logic [15:0]      crc;
+  logic [31:0]      header;
+  logic [3:0][31:0] payload;
+  logic [3:0]       opcode;
+  logic [31:0]      request_header;
+  logic [1:0]       word_index;
+  logic [3:0]       entry_nibble;
+  logic             entry_first;
+  logic             entry_last;
+  logic             take;
+  logic             restart;
+  logic [15:0]      crc_base;
+  logic [15:0]      crc_next;
+  logic [1:0]       payload_word;
+  logic [15:0]      parsed_address;
+  logic [15:0]      parsed_length;
+  logic             length_in_range;
+  logic             format_good;
+  logic             request_good;
+  logic             handover;
+  logic             last_word;
 
+  // Take a new request only while the issue stage is free or waits for the
+  // response path. Requests behind a running access then stay in the fifo,
+  // where a flush discards them, and one parsed during a wait is held in the
+  // parse stage while the fifo drains behind it.
   assign entry_nibble = fifo_data[3:0];
   assign entry_first = fifo_data[4];
   assign entry_last = fifo_data[5];
-  assign fifo_ready = (state == IDLE) || (state == PARSE);
+  assign fifo_ready = (parse_state == PARSE) || ((parse_state == IDLE) && (state == FREE || state == WAIT));
   assign take = fifo_valid && fifo_ready;
+
+  // a first flag inside a packet starts over on the packet that follows a cut one
+  assign restart = take && entry_first;
 
   // crc over opcode to crc leaves zero for a good packet
   assign crc_base = entry_first ? 16'hFFFF : crc;
@@ -81,21 +102,29 @@ module link_decoder (
     .crc_out(crc_next)
   );
 
-  assign kind = opcode[1:0];
-  assign address = header[31:16];
-  assign length = header[15:0];
+  assign parsed_address = header[31:16];
+  assign parsed_length = header[15:0];
   assign payload_word = 2'((count - HEADER_NIBBLES) >> 3);
 
   // format check
-  assign length_in_range = (length != 16'd0) && (length <= 16'd4);
+  assign length_in_range = (parsed_length != 16'd0) && (parsed_length <= 16'd4);
   always_comb begin
-    case (opcode)
+    case (parsed_opcode)
       OPCODE_WRITE: format_good = length_in_range;
       OPCODE_READ: format_good = length_in_range;
-      OPCODE_MAP: format_good = (length == 16'd0) && (address <= 16'd3);
+      OPCODE_MAP: format_good = (parsed_length == 16'd0) && (parsed_address <= 16'd3);
       default: format_good = 1'b0;
     endcase
   end
+
+  // parsed request into the issue stage
+  assign request_good = (crc == 16'd0) && format_good;
+  assign handover = (state == FREE) && (((parse_state == CHECK) && request_good) || (parse_state == HELD));
+
+  // request held for the response generator
+  assign kind = opcode[1:0];
+  assign address = request_header[31:16];
+  assign length = request_header[15:0];
 
   // register bus and map request
   assign reg_write = opcode == OPCODE_WRITE;
@@ -104,28 +133,25 @@ module link_decoder (
   assign last_word = ({1'b0, word_index} + 3'd1) == length[2:0];
   assign response_start = state == START;
 
+  // parse stage
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      state <= IDLE;
+      parse_state <= IDLE;
       count <= 6'd0;
       crc <= 16'd0;
-      opcode <= 4'd0;
+      parsed_opcode <= 4'd0;
       header <= 32'd0;
-      word_index <= 2'd0;
-      reg_valid <= 1'b0;
-      reg_addr <= 16'd0;
-      map_req_valid <= 1'b0;
       crc_error <= 1'b0;
       format_error <= 1'b0;
     end else begin
       crc_error <= 1'b0;
       format_error <= 1'b0;
-      case (state)
+      case (parse_state)
         IDLE: begin
           // entries up to the next first flag are discarded
-          if (take && entry_first) begin
-            state <= PARSE;
-            opcode <= entry_nibble;
+          if (restart) begin
+            parse_state <= PARSE;
+            parsed_opcode <= entry_nibble;
             crc <= crc_next;
             count <= 6'd1;
           end
@@ -133,7 +159,11 @@ module link_decoder (
         PARSE: begin
           // a flush abandons the request
           if (fifo_blocked) begin
-            state <= IDLE;
+            parse_state <= IDLE;
+          end else if (restart) begin
+            parsed_opcode <= entry_nibble;
+            crc <= crc_next;
+            count <= 6'd1;
           end else if (take) begin
             crc <= crc_next;
             // the count stops short of wrapping, so a long write cannot load its header again
@@ -144,19 +174,55 @@ module link_decoder (
               header <= {header[27:0], entry_nibble};
             end
             if (entry_last) begin
-              state <= CHECK;
+              parse_state <= CHECK;
             end
           end
         end
         CHECK: begin
           if (crc != 16'd0) begin
             crc_error <= 1'b1;
-            state <= IDLE;
+            parse_state <= IDLE;
           end else if (!format_good) begin
             format_error <= 1'b1;
-            state <= IDLE;
+            parse_state <= IDLE;
+          end else if (handover) begin
+            parse_state <= IDLE;
           end else begin
+            parse_state <= HELD;
+          end
+        end
+        default: begin
+          if (handover) begin
+            parse_state <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (parse_state == PARSE && take && !restart && count >= HEADER_NIBBLES && count < PAYLOAD_END) begin
+      payload[payload_word] <= {payload[payload_word][27:0], entry_nibble};
+    end
+  end
+
+  // issue stage
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      state <= FREE;
+      opcode <= 4'd0;
+      request_header <= 32'd0;
+      word_index <= 2'd0;
+      reg_valid <= 1'b0;
+      reg_addr <= 16'd0;
+      map_req_valid <= 1'b0;
+    end else begin
+      case (state)
+        FREE: begin
+          if (handover) begin
             state <= WAIT;
+            opcode <= parsed_opcode;
+            request_header <= header;
           end
         end
         WAIT: begin
@@ -200,7 +266,7 @@ module link_decoder (
         default: begin
           // the generator reads the request fields until it lets go
           if (!response_uses_request) begin
-            state <= IDLE;
+            state <= FREE;
           end
         end
       endcase
@@ -209,8 +275,8 @@ module link_decoder (
 
   // payload words, later replaced by the read data
   always_ff @(posedge core_clk) begin
-    if (state == PARSE && take && count >= HEADER_NIBBLES && count < PAYLOAD_END) begin
-      words[payload_word] <= {words[payload_word][27:0], entry_nibble};
+    if (handover) begin
+      words <= payload;
     end else if (state == ACCESS && reg_done && !reg_write) begin
       words[word_index] <= reg_rdata;
     end
