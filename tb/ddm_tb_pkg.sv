@@ -1853,6 +1853,29 @@ package ddm_tb_pkg;
       note($sformatf("of six requests beyond two outstanding, %0d answered and %0d dropped", count[3], 6 - count[3]));
       expect_link_errors(count[0], count[1], count[2]);
 
+      // A long write that fills the fifo behind a held read is cut and dropped. The request
+      // after it is parsed whole once the fifo drains.
+      send_request(OP_MAP_READ, 16'h0001, 16'd0, none);
+      send_request(OP_READ, 16'h0010, 16'd1, none);
+      wait_map_reply(8);
+      stream.delete();
+      build_packet(stream, OP_READ, 16'h0011, 16'd1, none, 16'h0000);
+      build_long_write(stream, 16'd8, -1, 32'h0);
+      host_send(stream);
+      add_pending(OP_READ, 16'h0011, 16'd1);
+      count[2]++;
+      recv_response(response);
+      recv_response(response);
+      recv_response(response);
+      if (response.words.size() != 1 || response.words[0] != coef[1]) fail("read held behind a map reply answered wrongly");
+      send_request(OP_READ, ADDR_ID, 16'd1, none);
+      recv_response(response, 500);
+      if (response == null || response.words.size() != 1 || response.words[0] != CHIP_ID) begin
+        fail("read after a write cut by a full fifo does not return ID");
+      end
+      reg_expect(16'h0010, coef[0]);
+      expect_link_errors(count[0], count[1], count[2]);
+
       // the crc counter saturates
       stream.delete();
       for (int packet = 0; packet < 260; packet++) build_packet(stream, OP_READ, 16'(packet), 16'd1, none, 16'h0010);
