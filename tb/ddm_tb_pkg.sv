@@ -1647,6 +1647,30 @@ package ddm_tb_pkg;
       top_scan_chains();
     endtask
 
+    // A write to COEF 0 of more than four words. With an offset of zero or more its payload
+    // holds a good one-word write of the value to COEF 8 from that nibble on, else random
+    // nibbles. The last word of an eight-word write reads as a header of a one-word write to
+    // COEF 8, to catch a parse count that wraps.
+    function void build_long_write(ref logic [3:0] stream[$], input logic [15:0] length, input int offset,
+                                             input logic [31:0] value);
+      logic [3:0]  inner[$];
+      logic [3:0]  nibbles[$];
+      logic [31:0] values[$];
+      logic [31:0] words[$];
+      for (int index = 0; index < 8 * int'(length); index++) nibbles.push_back(4'($urandom_range(0, 15)));
+      if (offset >= 0) begin
+        values.push_back(value);
+        build_packet(inner, OP_WRITE, 16'h0018, 16'd1, values, 16'h0000);
+        foreach (inner[index]) nibbles[offset + index] = inner[index];
+      end
+      for (int word = 0; word < int'(length); word++) begin
+        words.push_back('0);
+        for (int index = 0; index < 8; index++) words[word] = {words[word][27:0], nibbles[8 * word + index]};
+      end
+      if (length == 16'd8) words[7] = 32'h0018_0001;
+      build_packet(stream, OP_WRITE, 16'h0010, length, words, 16'h0000);
+    endfunction
+
     task test_link_errors();
       logic [31:0] coef [16];
       logic [31:0] values[$];
@@ -1658,6 +1682,8 @@ package ddm_tb_pkg;
       logic [3:0]  bad_opcodes[$];
       Response     response;
       int          count [5];
+      int          first_length;
+      int          length;
 
       // crc, format and dropped requests, then the answers beyond two outstanding
       count = '{0, 0, 0, 0, 0};
@@ -1699,6 +1725,42 @@ package ddm_tb_pkg;
       send_unanswered(OP_WRITE, 16'h0010, 16'd0, none, 16'h0000);
       count[1] += 4;
       expect_silence(100);
+      expect_link_errors(count[0], count[1], count[2]);
+
+      // writes longer than four words are taken whole, with a packet or random data inside
+      stream.delete();
+      first_length = $urandom_range(5, 7);
+      for (int index = 0; index < 3; index++) begin
+        length = 5 + (first_length - 5 + index) % 3;
+        build_long_write(stream, 16'(length), $urandom_range(3, 8 * length - 23), 32'h0BAD_0000 + 32'(index));
+      end
+      build_long_write(stream, 16'd8, -1, 32'h0);
+      build_long_write(stream, 16'h0100 + 16'($urandom_range(0, 15)), -1, 32'h0);
+      build_packet(stream, OP_READ, 16'h0018, 16'd1, none, 16'h0000);
+      host_send(stream);
+      count[1] += 5;
+      add_pending(OP_READ, 16'h0018, 16'd1);
+      recv_response(response);
+      if (response.words.size() != 1 || response.words[0] != coef[8]) begin
+        fail("COEF 8 changed by a packet inside the payload of a long write");
+      end
+      expect_silence(50);
+      reg_expect(16'h0010, coef[0]);
+      expect_link_errors(count[0], count[1], count[2]);
+
+      // reads and map reads with a bad length carry no payload
+      stream.delete();
+      build_packet(stream, OP_READ, 16'h0010, 16'd6, none, 16'h0000);
+      build_packet(stream, OP_MAP_READ, 16'h0001, 16'd2, none, 16'h0000);
+      build_packet(stream, OP_READ, 16'h0018, 16'h8001, none, 16'h0000);
+      build_packet(stream, OP_READ, ADDR_ID, 16'd1, none, 16'h0000);
+      host_send(stream);
+      count[1] += 3;
+      add_pending(OP_READ, ADDR_ID, 16'd1);
+      recv_response(response);
+      if (response.words.size() != 1 || response.words[0] != CHIP_ID) begin
+        fail("read behind reads with a bad length does not return ID");
+      end
       expect_link_errors(count[0], count[1], count[2]);
 
       // a cut packet absorbs the idle nibbles that follow and fails its crc
@@ -1789,6 +1851,29 @@ package ddm_tb_pkg;
       end
       count[2] += 6 - count[3];
       note($sformatf("of six requests beyond two outstanding, %0d answered and %0d dropped", count[3], 6 - count[3]));
+      expect_link_errors(count[0], count[1], count[2]);
+
+      // A long write that fills the fifo behind a held read is cut and dropped. The request
+      // after it is parsed whole once the fifo drains.
+      send_request(OP_MAP_READ, 16'h0001, 16'd0, none);
+      send_request(OP_READ, 16'h0010, 16'd1, none);
+      wait_map_reply(8);
+      stream.delete();
+      build_packet(stream, OP_READ, 16'h0011, 16'd1, none, 16'h0000);
+      build_long_write(stream, 16'd8, -1, 32'h0);
+      host_send(stream);
+      add_pending(OP_READ, 16'h0011, 16'd1);
+      count[2]++;
+      recv_response(response);
+      recv_response(response);
+      recv_response(response);
+      if (response.words.size() != 1 || response.words[0] != coef[1]) fail("read held behind a map reply answered wrongly");
+      send_request(OP_READ, ADDR_ID, 16'd1, none);
+      recv_response(response, 500);
+      if (response == null || response.words.size() != 1 || response.words[0] != CHIP_ID) begin
+        fail("read after a write cut by a full fifo does not return ID");
+      end
+      reg_expect(16'h0010, coef[0]);
       expect_link_errors(count[0], count[1], count[2]);
 
       // the crc counter saturates
@@ -1988,6 +2073,7 @@ package ddm_tb_pkg;
       if (value[15:0] != 0) fail($sformatf("LINK_ERRORS %08h at the end", value));
 
       host_reset_queued();
+      host_reset_two_writes();
     endtask
 
     // The reset lasts the minimum of four host cycles and starts 3 ns after the given number of
@@ -2121,6 +2207,97 @@ package ddm_tb_pkg;
       reg_read1(ADDR_LINK_ERRORS, value);
       if (value != errors) fail($sformatf("LINK_ERRORS %08h after the queued responses, %08h before", value, errors));
       if (stray_nibbles != 0) fail("stray nibbles on host_tx_data");
+    endtask
+
+    // A host reset while a map reply leaves and a request waits behind it, then two four-word
+    // writes at once. The host counts only these two, and both are carried out.
+    task host_reset_two_writes();
+      Response     response;
+      logic [31:0] errors;
+      logic [31:0] value;
+      logic [31:0] old_values[$];
+      logic [31:0] values[$];
+      logic [31:0] first[$];
+      logic [31:0] second[$];
+      logic [31:0] held[$];
+      logic [31:0] none[$];
+      logic [3:0]  stream[$];
+      logic [15:0] old_length;
+      int          band;
+      int          cut;
+
+      watchdog_limit = $realtime + 4.0e5;
+      reg_read1(ADDR_LINK_ERRORS, errors);
+      for (int round = 0; round < 2; round++) begin
+        old_values.delete();
+        first.delete();
+        second.delete();
+        held.delete();
+        for (int word = 0; word < 4; word++) begin
+          held.push_back($urandom());
+          old_values.push_back($urandom());
+          first.push_back($urandom());
+          second.push_back($urandom());
+        end
+        reg_write(ADDR_COEF, old_values);
+        cut = monitor_cut;
+
+        // map read and a read or four-word write behind it
+        band = $urandom_range(0, 3);
+        old_length = round == 0 ? 16'($urandom_range(1, 4)) : 16'd4;
+        send_request(OP_MAP_READ, 16'(band), 16'd0, none);
+        if (round == 0) begin
+          send_request(OP_READ, ADDR_COEF, old_length, none);
+        end else begin
+          send_request(OP_WRITE, ADDR_COEF, old_length, held);
+        end
+        wait_map_reply($urandom_range(20, 1220));
+
+        // reset of 4 to 6 cycles, writes 8 to 11 cycles after it
+        #(3.0);
+        vif.host_rst_n = 1'b0;
+        repeat ($urandom_range(4, 6)) @(posedge vif.host_rx_clk);
+        #(3.0);
+        vif.host_rst_n = 1'b1;
+        void'(pending.pop_front());
+        band_unread[band] = 1'b0;
+        if (monitor_cut != cut + 1) fail("map reply was not on the link at the host reset");
+        host_idle($urandom_range(7, 10));
+        stream.delete();
+        build_packet(stream, OP_WRITE, 16'h0014, 16'd4, first, 16'h0000);
+        build_packet(stream, OP_WRITE, 16'h0018, 16'd4, second, 16'h0000);
+        host_send(stream);
+        add_pending(OP_WRITE, 16'h0014, 16'd4);
+        add_pending(OP_WRITE, 16'h0018, 16'd4);
+
+        // the request from before the reset, then both writes
+        recv_response(response);
+        if (round == 0) begin
+          for (int word = 0; word < int'(old_length); word++) begin
+            if (response.words.size() != int'(old_length) || response.words[word] != old_values[word]) begin
+              fail($sformatf("read held past the host reset returns wrong word %0d", word));
+            end
+          end
+        end
+        recv_response(response, 2000);
+        recv_optional(response, 2000);
+        if (response == null) fail("second write behind the host reset got no response");
+        reg_read(16'h0014, 4, values);
+        for (int word = 0; word < 4; word++) begin
+          if (values[word] != first[word]) fail($sformatf("COEF %0d after the first write behind the host reset", 4 + word));
+        end
+        reg_read(16'h0018, 4, values);
+        for (int word = 0; word < 4; word++) begin
+          if (values[word] != second[word]) fail($sformatf("COEF %0d after the second write behind the host reset", 8 + word));
+        end
+        if (round == 1) begin
+          reg_read1(ADDR_COEF, value);
+          if (value != held[0]) fail("four-word write held past the host reset did not take effect");
+        end
+      end
+      reg_read1(ADDR_LINK_ERRORS, value);
+      if (value != errors) fail($sformatf("LINK_ERRORS %08h after two writes behind a host reset, %08h before", value, errors));
+      expect_silence(50);
     endtask
 
     task test_reset_lane(input int lane);
