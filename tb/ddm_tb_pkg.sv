@@ -1293,10 +1293,11 @@ package ddm_tb_pkg;
     endtask
 
     task test_saturation();
-      Response response;
-      realtime lanes_end;
-      int      last_block;
-      int      saturated [1];
+      Response     response;
+      realtime     lanes_end;
+      int          last_block;
+      int          saturated [1];
+      logic [31:0] shift;
 
       load_case("saturation");
       read_lags();
@@ -1316,6 +1317,14 @@ package ddm_tb_pkg;
       lanes_end = $realtime + real'(case_lane_words) * LANE_PERIOD;
       watchdog_limit = lanes_end + 1.5 * real'(8 * case_n_coh) * period_ns + 8.0e5;
       start_case_lanes();
+
+      // SHIFT written in the last interval is shadowed, so the map still takes the case's
+      last_block = int'(case_start_block) + int'(case_summations * case_n_sum * case_n_coh) - int'(case_n_coh / 2);
+      while ($realtime < block_ready_time(last_block)) host_idle(25);
+      for (int band = 0; band < 4; band++) begin
+        reg_read1(band_addr(band, OFFSET_SHIFT), shift);
+        reg_write1(band_addr(band, OFFSET_SHIFT), shift ^ 32'h1);
+      end
 
       track_until(case_summations, lanes_end + 1.5 * real'(8 * case_n_coh) * period_ns + 1.0e5, 1'b1);
       for (int index = 0; index < case_summations; index++) begin
