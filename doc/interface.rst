@@ -142,7 +142,9 @@ The core's request decoder discards FIFO entries up to the next entry that
 carries the first flag. A core reset while a response is being sent makes the
 transmitter finish that response: it sends zero nibbles up to the length given
 in its header and then the bitwise inverse of the correct CRC, so the host sees
-a well-framed packet that fails its CRC check.
+a well-framed packet that fails its CRC check. A cut inside the header sends
+the rest of the header as zeros, and the packet is framed by the length as
+sent.
 
 A host reset stops the transmitter at once. ``host_tx_data`` is 0x0 from the
 assertion of ``host_rst_n``, a response on the link is cut short, and the rest
@@ -286,16 +288,25 @@ Requests
      - 0xB
 
 The longest request is a write of four words, 47 nibbles with the start code.
-A request with a bad CRC, an unknown opcode or a length out of range gets no
-response. Bad CRCs are counted in ``LINK_ERRORS.crc``, the other two in
-``LINK_ERRORS.format``.
+A write brings 8 payload nibbles for every word that its length announces,
+whatever the length, and the receiver takes them all before the CRC. Reads,
+map reads and unknown opcodes bring no payload, so the receiver takes their
+header and four CRC nibbles. A request with a bad CRC, an unknown opcode, a
+length out of range or a map read of a band above 3 gets no response. A
+packet with a bad CRC is counted in ``LINK_ERRORS.crc`` only, whatever else is
+wrong with it. The others are counted in ``LINK_ERRORS.format``.
 
 The host may have at most two requests unanswered, counting from the first
 nibble that it sends to the last nibble of the response that it receives. The
 request FIFO holds 64 nibbles. The receiver writes a packet into it only if, at
 the packet's first header nibble, the FIFO has room for a longest request.
 Otherwise it drops the whole packet and counts it in ``LINK_ERRORS.dropped``.
-Within the two-request rule no request is dropped.
+Within the two-request rule no request is dropped. After a host reset the
+host counts only the requests that it sends after the release. A request sent
+before the reset is either discarded with the request FIFO or carried out and
+answered later (see "Resets and clock start"). While such a request waits for
+the response path, the decoder takes the next request and holds it, so the
+FIFO drains behind it.
 
 Responses
 ~~~~~~~~~
@@ -429,7 +440,7 @@ Chip registers
    * - 0x000B
      - ``LINK_ERRORS``
      - RO
-     - [7:0] ``crc``, [15:8] ``format``, [23:16] ``dropped``, each saturating
+     - [7:0] ``crc``, [15:8] ``format``, [23:16] ``dropped``, each saturating. Requests dropped while the core is in reset reach ``dropped`` one at a time after the release of ``core_rst_n``, each taking at most 8 host and 8 core cycles (10 host cycles at nominal clocks).
    * - 0x000C
      - ``DISCARDED``
      - RO
