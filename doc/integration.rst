@@ -299,7 +299,9 @@ The host may have at most two requests unanswered, counted from the first
 nibble that it sends to the last nibble of the response that it receives.
 The request FIFO holds 64 nibbles, and within that rule no request is
 dropped. A packet that arrives without room for a longest request is dropped
-whole and counted in ``LINK_ERRORS.dropped``. The interface manual, section
+whole and counted in ``LINK_ERRORS.dropped``. After a host reset the host
+counts only the requests that it sends after the release, and a request sent
+before the reset may still be answered. The interface manual, section
 "Requests", gives the rule with the packet formats.
 
 Power and IR drop

@@ -72,6 +72,7 @@ module link_decoder (
   logic [15:0]      crc_base;
   logic [15:0]      crc_next;
   logic [1:0]       payload_word;
+  logic             payload_shift;
   logic [15:0]      parsed_address;
   logic [15:0]      parsed_length;
   logic             length_in_range;
@@ -200,9 +201,13 @@ module link_decoder (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (parse_state == PARSE && take && !restart && count >= HEADER_NIBBLES && count < PAYLOAD_END) begin
-      payload[payload_word] <= {payload[payload_word][27:0], entry_nibble};
+  assign payload_shift = parse_state == PARSE && take && !restart && count >= HEADER_NIBBLES && count < PAYLOAD_END;
+
+  for (genvar word = 0; word < 4; word++) begin : g_payload
+    always_ff @(posedge core_clk) begin
+      if (payload_shift && payload_word == 2'(word)) begin
+        payload[word] <= {payload[word][27:0], entry_nibble};
+      end
     end
   end
 
