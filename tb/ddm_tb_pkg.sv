@@ -2928,11 +2928,17 @@ package ddm_tb_pkg;
         end
       end
 
+      // In a netlist the shift leaves every flop in an arbitrary state, so the core is held in
+      // reset on the way out of test mode.
+      vif.core_rst_n = 1'b0;
       vif.test_mode = 1'b0;
       vif.scan_en = 1'b0;
       vif.scan_in = 10'h000;
       #(20.0);
       if (vif.scan_out != 10'h000) fail($sformatf("scan_out %03h once test_mode is 0 again", vif.scan_out));
+      #(310.3);
+      vif.core_rst_n = 1'b1;
+      host_idle(8);
     endtask
 
     task run();
