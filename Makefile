@@ -18,6 +18,7 @@ include flow/phrae_ddm/gds.mk
 include tb/sims.mk
 include flow/phrae_ddm/scripts.mk
 include flow/handoff.mk
+include flow/ddm_band/eco_final.mk
 
 cases:
 	$(PYTHON) -m model.generate_cases
