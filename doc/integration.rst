@@ -462,15 +462,16 @@ the target.
 Known misses
 ------------
 
-The fifth whole run (``runs/signoff_run_5.rst``, commit 058b652) signed
-the partition off (SIGNOFF PASS). The chip ended SIGNOFF OPEN and is not
-signed off: its slack is open on the lane capture alone, as its pending
-rows intend, and every other sign-off check passes. Of the project's own
-checks only those that time the lane capture fail. The lane capture stands
-in ``signoff/pending``, under ``flat_timing_lane_capture`` and
-``lane_report_capture`` for the project's own checks. Any other miss of
-flat timing or of the lane report, a core clock path or a lane's skew among
-them, fails its target and ``make signoff``.
+The sixth whole run (``runs/signoff_run_6.rst``, commit 611185d) lays out
+release 1.1. Its partition missed setup by 0.026 ns on one path; the ECO
+of ``runs/band_eco_1.rst`` closes it, and the partition after the ECO is
+signed off (``signoff/ddm_band_eco.toml``, SIGNOFF PASS). The hand-off
+views of that run still hold the partition before the ECO. The chip is not
+signed off. The lane capture stands in ``signoff/pending``, under
+``flat_timing_lane_capture`` and ``lane_report_capture`` for the project's
+own checks. Any other miss of flat timing or of the lane report fails its
+target and ``make signoff``, as the core clock miss and lane 0's skew below
+did.
 
 .. list-table::
    :header-rows: 1
@@ -480,14 +481,27 @@ them, fails its target and ``make signoff``.
      - Limit
      - Run
    * - lane capture slack (design review R1)
-     - setup -0.815 and -0.873 ns at slow, hold -0.402 and -0.433 ns at fast
-       for lanes 0 and 1 (lane report); a data window of 5.617 and 5.706 ns
+     - setup -0.993 and -0.702 ns at slow, hold -0.461 and -0.454 ns at fast
+       for lanes 0 and 1 (lane report); a data window of 5.854 and 5.557 ns
        is needed
      - no violation; 4.4 ns window
-     - ``runs/signoff_run_5.rst``
+     - ``runs/signoff_run_6.rst``
+   * - core clock setup, flat
+     - -0.329 ns on 18 endpoints, band 3's configuration valid from the
+       register block's address decode
+     - no violation
+     - ``runs/signoff_run_6.rst``
+   * - lane 0 skew at slow
+     - 0.465 ns
+     - 0.4 ns
+     - ``runs/signoff_run_6.rst``
+   * - clock slew at the typical corner
+     - 172 ps at 5 clock pins of bank 3's slot 0
+     - 150 ps
+     - ``runs/signoff_run_6.rst``
 
-The chip-wide core clock skew passes at 0.754 ns against 0.8 ns, but it
-failed on the fourth whole run at 0.883 ns, when a net that the repair
-stage routed beside the 1.7 mm clock net into bank 1's clock gate moved
-that bank's tree 0.19 ns later (``runs/chip_eco_8.rst``). The repair stage
+The chip-wide core clock skew passes at 0.768 ns against 0.8 ns. It failed
+on the fourth whole run at 0.883 ns, when a net that the repair stage
+routed beside the 1.7 mm clock net into bank 1's clock gate moved that
+bank's tree 0.19 ns later (``runs/chip_eco_8.rst``). The repair stage
 lists such nets in its log for each pass and does not repair them.
