@@ -482,3 +482,36 @@ area without macros.
      - 0 (drc, without the extra rules)
      - 50,951 cells less core and I/O fill (no decap)
      - signoff_run_5.rst
+   * - signoff_run_6 (partition)
+     - ddm_band
+     - 611185d
+     - whole ``make signoff`` from an empty build folder, its sign-off run again by hand in the run's clone: SIGNOFF FAIL on slack (one path) and gatesim (the bench's, passed with 19c702d's bench)
+     - -0.026
+     - -0.026
+     - +0.064
+     - not read
+     - 0 (drc)
+     - 32,115 placed
+     - signoff_run_6.rst
+   * - band_eco_1
+     - ddm_band
+     - 7410d5c's ``make ddm_band-eco`` on signoff_run_6's final database
+     - three buffers beside long-wire drivers; ``signoff/ddm_band_eco.toml`` SIGNOFF PASS, 30 checks, ``[frozen]`` 0 changes
+     - +0.194
+     - 0
+     - +0.064
+     - none in the ECO
+     - 0 (drc)
+     - 32,118 placed
+     - band_eco_1.rst
+   * - signoff_run_6 (chip)
+     - phrae_ddm
+     - 611185d
+     - whole ``make signoff`` from an empty build folder: no verdict: clocks fails (5 clock pins at 172 ps at typical), slack open under the pending rows with 14 core endpoints beyond them (flat -0.329 ns, failing flat_timing), lane 0 skew 0.465 ns fails the lane report, drc not finished when the session landed; lvs, electrical, gatesim and mutants pass
+     - -0.993 (lane capture); -0.329 core flat
+     - -1.311 core flat
+     - -0.461 (lane capture); +0.068 core, shift +0.060
+     - none in the repair stage
+     - lvs clean; drc not finished
+     - 51,497 cells less core and I/O fill (no decap)
+     - signoff_run_6.rst

@@ -1,19 +1,19 @@
 name,figure,value
 ddm_band,bench_drain_cycles,102
 ddm_band,bench_map_cycles,8000
-ddm_band,cell_area_um2,630225
-ddm_band,core_area_um2,1.7395e+06
-ddm_band,die_area_um2,1.77771e+06
+ddm_band,cell_area_um2,631007
+ddm_band,core_area_um2,1.74901e+06
+ddm_band,die_area_um2,1.7887e+06
 ddm_band,excepted_endpoints,4
 ddm_band,exceptions,6
-ddm_band,hold_slack_ns,0.059725
+ddm_band,hold_slack_ns,0.063631
 ddm_band,max_delays_ns,4.8
 ddm_band,period_ns,9.708
-ddm_band,power_mw,23.3355
-ddm_band,setup_slack_ns,0.176799
-ddm_band,synth_cells,32414
-ddm_band,timed_endpoints,21336
-ddm_band,wire_length_um,1.79361e+06
+ddm_band,power_mw,23.3271
+ddm_band,setup_slack_ns,-0.026096
+ddm_band,synth_cells,32776
+ddm_band,timed_endpoints,21540
+ddm_band,wire_length_um,1.81299e+06
 phrae_ddm,bench_drain_cycles,102
 phrae_ddm,bench_map_cycles,8000
 phrae_ddm,cell_area_um2,965834
@@ -29,3 +29,18 @@ phrae_ddm,setup_slack_ns,-0.873126
 phrae_ddm,synth_cells,41187
 phrae_ddm,timed_endpoints,31887
 phrae_ddm,wire_length_um,6.11745e+06
+ddm_band-eco,bench_drain_cycles,102
+ddm_band-eco,bench_map_cycles,8000
+ddm_band-eco,cell_area_um2,631050
+ddm_band-eco,core_area_um2,1.74901e+06
+ddm_band-eco,die_area_um2,1.7887e+06
+ddm_band-eco,excepted_endpoints,4
+ddm_band-eco,exceptions,6
+ddm_band-eco,hold_slack_ns,0.063552
+ddm_band-eco,max_delays_ns,4.8
+ddm_band-eco,period_ns,9.708
+ddm_band-eco,power_mw,23.3271
+ddm_band-eco,setup_slack_ns,0.194424
+ddm_band-eco,synth_cells,32776
+ddm_band-eco,timed_endpoints,21540
+ddm_band-eco,wire_length_um,1.81302e+06

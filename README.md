@@ -13,7 +13,7 @@ link.
 
 ![Chip after routing](doc/images/phrae_ddm_routed.png)
 
-The routed chip of the fifth whole run (`runs/signoff_run_5.rst`): four
+The routed chip of the sixth whole run (`runs/signoff_run_6.rst`): four
 partitions in a row, map banks north and south of them, the lane capture and
 filter bank along the west pads, the link along the east pads and the pad
 ring around.
@@ -21,51 +21,42 @@ ring around.
 Status
 ------
 
-The fifth whole `make signoff` from an empty build folder ran at commit
-058b652 (`runs/signoff_run_5.rst`, 3 hours 41 minutes). The figures below
-come from it unless a row names another run. Release 1.0 is tagged on the
-commit that records this run; it differs from 058b652 only in records,
-documents and the reasons of the pending rows.
+Release 1.1 is not signed off. Its RTL (commit 611185d) mends four faults at
+the ports of release 1.0, and the sixth whole `make signoff` from an empty
+build folder laid it out (`runs/signoff_run_6.rst`, started at 00:02 UTC).
+The figures below come from that run unless a row names another.
 
-The partition is signed off: SIGNOFF PASS, 29 checks, at the measured
-outline (die 1,777,706 um2 against the goal of 1,800,000).
+The partition of that run missed setup by 0.026 ns on one path of its
+drain. An ECO on its final database (`make ddm_band-eco`,
+`runs/band_eco_1.rst`) put in three buffers and is signed off with its own
+configuration, `signoff/ddm_band_eco.toml`: SIGNOFF PASS, 30 checks, setup
++0.194 ns, hold +0.064 ns, die 1,788,696 um2 against the goal of 1,800,000.
+The chip and the hand-off views still hold the partition as the whole run
+built it, before the ECO.
 
-The chip is not signed off. Its verdict is SIGNOFF OPEN: 29 checks pass,
-electrical, drc, lvs, antenna and clocks among them, and slack is open on
-the lane capture alone, as its two pending rows intend (design review R1):
-setup -0.873 ns at slow and hold -0.433 ns at fast on its 16 endpoints.
-Every other endpoint meets timing, at sign-off (core setup +0.088 ns at
-slow, hold +0.060 ns at fast in func and shift) and flat across the
-partitions.
+The chip is not signed off. Its repair stage ended at its pass limit with a
+core setup miss that its last pass had made: flat timing reads -0.329 ns on
+18 core clock endpoints (band 3's configuration valid from the register
+block's address decode, through a size-one fanout buffer on a 192 fF net),
+besides the lane capture (design review R1): setup -0.993 ns and hold
+-0.461 ns on its 16 endpoints. Flat timing now judges the core clock on its
+own key and fails on that miss. Sign-off's slack item for setup at slow
+holds both, so the command's verdict on that item is open under a pending
+row that allows only the lane capture's 16 endpoints; the row is kept with
+that reason. The chip's sign-off fails clocks on the typical corner's
+clock slew (172 ps at 5 pins against 150 ps) and passes lvs, electrical,
+antenna, gatesim, mutants and the rest. Its drc was still running when the
+run was ended, so the command gave no verdict.
 
-The project's own checks pass but those that time the lane capture:
-- chip-wide core clock skew: 0.754 ns against 0.8 ns (insertion 4.407 ns);
-- per-lane skew: 0.251 ns at most;
-- the channels hold only repeaters;
-- scan shift through every chain of both levels;
-- the sum of IR drop of both levels.
-The flat timing fails on the lane capture alone, and the lane report on its
-capture slack.
-
-What changed since the fourth whole run, which failed electrical on one
-fanout buffer and the skew check at 0.883 ns: the repair stage counts
-fanout without antenna diodes, as sign-off does, and has a closing pass
-after its pass limit that sizes up a driver left over its slew or
-capacitance limit (`runs/chip_eco_7.rst`, `runs/chip_eco_8.rst`); the lane
-capture stage removes its trial cells in a fixed order, and this run's lane
-capture database is byte for byte that of two trial sessions. The skew
-miss came from a net that a timing pass routed beside the 1.7 mm clock net
-into bank 1's clock gate (`runs/chip_eco_8.rst`). The repair stage now
-lists such nets in each pass's log; it does not repair them, since routing
-them again at a wider spacing stopped the router. In this run they came
-only from the clock passes' routing, which the clock passes balanced on.
-
-Open besides the lane capture, none of them a failing check of this run
-(`runs/signoff_run_5.rst`): the repair stage's clock balancing never
-settles (225 balancing buffers short at its end), the 1.7 mm clock net into
-bank 1's gate stays exposed to a neighbour that a timing pass routes beside
-it, and the cause of the clock pins over 150 ps at the typical corner of
-earlier runs is not fixed.
+The project's own checks besides flat timing and the lane capture:
+- chip-wide core clock skew: 0.768 ns against 0.8 ns (insertion 4.306 ns);
+- per-lane skew: lane 0 reads 0.465 ns at slow against 0.4 ns, a miss that
+  fails the lane report; the other three figures pass;
+- the channels hold only repeaters, and the partition's utilization is 51.7%;
+- scan shift through every chain of both levels, and the four-state check;
+- the hand-off, 21 views with the lane report;
+- the sum of IR drop of both levels was not run, since it follows the chip's
+  sign-off.
 
 The chip's sign-off leaves out the kit's extra DRC rules, as a release run
 over 10,000 cells does (`signoff/phrae_ddm.toml` gives the reason). The
@@ -75,52 +66,61 @@ extracted parasitics.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| map cycles, 0.1 ms, four bands | at most 8,000 | 8,000 (drain 102 beside it) | sign-off bench, `runs/signoff_run_5.rst` |
-| chip bench on RTL | all pass | 18 of 18 items pass | `runs/signoff_run_5.rst` |
-| coverage, lines and branches | 90% each | chip 99.86% and 99.38%, partition 100% and 99.45% | `runs/signoff_run_5.rst` |
-| mutants caught, chip | 26 of 30 and 14 of 20 | 26 of 30, 14 of 20 | `runs/signoff_run_5.rst` |
-| mutants caught, partition | 26 of 30 and 14 of 20 | 29 of 30, 16 of 20 | `runs/signoff_run_5.rst` |
-| partition sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 checks, at the measured outline | `runs/signoff_run_5.rst` (commit 058b652), `runs/signoff.csv` |
-| chip sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN, not signed off: 29 checks pass, electrical among them; slack open on the lane capture's two pending rows alone | `runs/signoff_run_5.rst` (commit 058b652), `runs/signoff.csv` |
-| partition setup and hold, both modes, three corners | no violation | setup +0.177 ns (func, slow), +14.26 ns (shift); hold +0.060 ns (fast) | `runs/signoff_run_5.rst` |
-| chip setup and hold, both modes | no violation | sign-off: setup -0.873 ns and hold -0.433 ns on the 16 lane capture endpoints; every other endpoint met: core setup +0.088 ns (slow), core hold +0.060 ns (fast, func and shift); shift setup +11.04 ns. Flat across the partitions: core setup +0.088 ns, hold +0.060 ns (fast), shift hold +0.060 ns with the scan inputs at no input delay | `runs/signoff_run_5.rst`, `make phrae_ddm-timing` |
+| map cycles, 0.1 ms, four bands | at most 8,000 | 8,000 (drain 102 beside it) | sign-off bench, `runs/signoff_run_6.rst` |
+| chip bench on RTL | all pass | 18 of 18 items pass | `runs/signoff_run_6.rst` |
+| coverage, lines and branches | 90% each | chip 99.86% and 99.54%, partition 100% and 100% | `runs/signoff_run_6.rst` |
+| mutants caught, chip | 26 of 30 and 14 of 20 | 26 of 30, 14 of 20 | `runs/signoff_run_6.rst` |
+| mutants caught, partition | 26 of 30 and 14 of 20 | 29 of 30, 16 of 20 | `runs/signoff_run_6.rst` |
+| partition sign-off | SIGNOFF PASS | whole run: SIGNOFF FAIL, setup -0.026 ns on one path and the bench's gate simulation miss (24 of 24 with the mended bench); after the ECO: SIGNOFF PASS, 30 checks | `runs/signoff_run_6.rst` (commit 611185d), `runs/band_eco_1.rst`, `runs/signoff.csv` |
+| chip sign-off, whole run | SIGNOFF PASS | no verdict: clocks fails (clock slew at typical), slack open under its pending rows with 14 core endpoints beyond them, drc not finished; 25 other checks pass, lvs among them | `runs/signoff_run_6.rst` (commit 611185d), `runs/signoff.csv` |
+| partition setup and hold, both modes, three corners | no violation | after the ECO: setup +0.194 ns (func, slow); hold +0.064 ns (fast); whole run: setup -0.026 ns | `runs/band_eco_1.rst` |
+| chip setup and hold, both modes | no violation | flat: core setup -0.329 ns on 18 endpoints (slow), core hold +0.068 ns (func) and +0.060 ns (shift) at fast; lane capture setup -0.993 ns and hold -0.461 ns on its 16 endpoints | `runs/signoff_run_6.rst`, `make phrae_ddm-timing` |
 | partition clock tree (0.3 ns of the chip's skew) | about 2 ns, at most 0.3 ns spread, SRAM pins counted | 1.920 ns mean, 0.180 ns spread, slow; SRAM pins at 1.938 and 1.941 ns | the partition's flow in `runs/signoff_run_1.rst` |
-| core_clk insertion, pad to any sink, flat with OCV | at most 5.9 ns | 4.407 ns | `runs/signoff_run_5.rst` |
-| core_clk skew, chip-wide, flat with OCV | at most 0.8 ns | 0.754 ns, after 0.051 ns of common trunk pessimism removed (0.883 ns on the fourth whole run, a miss: `runs/chip_eco_8.rst`) | `runs/signoff_run_5.rst` |
-| lane clock insertion | at most 3.5 ns | 1.901 and 1.822 ns | `runs/signoff_run_5.rst` |
-| per-lane skew, clock minus data | at most 0.4 ns at each corner | 0.251 and 0.245 ns slow, 0.121 and 0.122 ns fast | `runs/signoff_run_5.rst` |
-| lane capture slack (design review R1) | no violation | design 3: setup -0.815 and -0.873 ns slow, hold -0.402 and -0.433 ns fast; data window needed 5.617 and 5.706 ns across both corners against 4.4 ns | `runs/signoff_run_5.rst`, `runs/lane_capture_3.rst` |
-| partition static IR drop | 1.5% | 0.099% | `runs/signoff_run_5.rst` |
-| static IR drop, both levels added | 3% a rail | 1.106% VDD, 0.955% VSS (chip 1.007% and 0.883%) | `make ir-sum` in `runs/signoff_run_5.rst` |
-| partition drc and lvs | no violation | 0 and clean | `runs/signoff_run_5.rst` |
-| chip drc and lvs | no violation | 0 (main rules and density; the extra rules left out) and clean, the partitions as black boxes | `runs/signoff_run_5.rst` |
-| partition utilization, cells over core less SRAMs | 52% at the final design | 52.0% on the final database | `make ddm_band-utilization` in `runs/signoff_run_5.rst` |
-| die area (goals at RTL freeze) | partition at most 1,800,000 um2, chip at most 19,000,000 um2 | partition 1,777,706 um2 (1088.64 x 1632.96 um); chip 18,755,875 um2 (5675 x 3305 um) | `runs/signoff_run_5.rst` |
+| core_clk insertion, pad to any sink, flat with OCV | at most 5.9 ns | 4.306 ns | `runs/signoff_run_6.rst` |
+| core_clk skew, chip-wide, flat with OCV | at most 0.8 ns | 0.768 ns, after 0.054 ns of common trunk pessimism removed | `runs/signoff_run_6.rst` |
+| lane clock insertion | at most 3.5 ns | 1.916 and 1.822 ns | `runs/signoff_run_6.rst` |
+| per-lane skew, clock minus data | at most 0.4 ns at each corner | lane 0 0.465 ns at slow, a miss; lane 1 0.255 ns slow; 0.216 and 0.121 ns fast | `runs/signoff_run_6.rst` |
+| lane capture slack (design review R1) | no violation | design 3: setup -0.993 and -0.702 ns slow, hold -0.461 and -0.454 ns fast; data window needed 5.854 and 5.557 ns across both corners against 4.4 ns | `runs/signoff_run_6.rst`, `runs/lane_capture_3.rst` |
+| partition static IR drop | 1.5% | 0.105% | `runs/signoff_run_6.rst` |
+| static IR drop, both levels added | 3% a rail | not summed in this run; chip IR check passes | `make ir-sum` in `runs/signoff_run_6.rst` |
+| partition drc and lvs | no violation | 0 and clean, before and after the ECO | `runs/signoff_run_6.rst`, `runs/band_eco_1.rst` |
+| chip drc and lvs | no violation | lvs clean, the partitions as black boxes; drc not finished | `runs/signoff_run_6.rst` |
+| partition utilization, cells over core less SRAMs | 52% at the final design | 51.7% on the final database | `make ddm_band-utilization` in `runs/signoff_run_6.rst` |
+| die area (goals at RTL freeze) | partition at most 1,800,000 um2, chip at most 19,000,000 um2 | partition 1,788,696 um2 (1092 x 1638 um); chip 18,841,968 um2 (5689 x 3312 um) | `runs/signoff_run_6.rst` |
 | partition instances | 17,000 first estimate, 29,000 corrected plan | 28,883 placed (`runs/band_sizing.rst`), 31,933 final at LAGS = 24 | `runs/signoff_run_1.rst` |
-| top instances | 15,000 first estimate, 38,000 corrected plan | 38,104 placed (`runs/chip_place_1.rst`), 50,951 final (cells less core and I/O fill; no decap) | `runs/signoff_run_5.rst` |
-| partition channels | at most 40 um, plain | 40 um, repeaters only | `make phrae_ddm-floorplan-check` in `runs/signoff_run_5.rst` |
-| scan shift through every chain | every chain returns its pattern | partition 2 of 2, chip 10 of 10 | `make scan-shift-band`, `make scan-shift-chip` in `runs/signoff_run_5.rst` |
-| four-state control outputs after reset | never unknown | 68 checks pass | `make fourstate` in `runs/signoff_run_5.rst` |
-| power at the workload | none set | chip 126.2 mW, each partition 23.3 mW | `runs/signoff_run_5.rst` |
+| top instances | 15,000 first estimate, 38,000 corrected plan | 38,104 placed (`runs/chip_place_1.rst`), 51,497 final (cells less core and I/O fill; no decap) | `runs/signoff_run_6.rst` |
+| partition channels | at most 40 um, plain | 40 um, repeaters only | `make phrae_ddm-floorplan-check` in `runs/signoff_run_6.rst` |
+| scan shift through every chain | every chain returns its pattern | partition 2 of 2, chip 10 of 10 | `make scan-shift-band`, `make scan-shift-chip` in `runs/signoff_run_6.rst` |
+| four-state control outputs after reset | never unknown | 68 checks pass | `make fourstate` in `runs/signoff_run_6.rst` |
+| power at the workload | none set | chip not read in this run (the power check passes), each partition 23.3 mW | `runs/signoff_run_6.rst` |
 
-The lane capture stands in `signoff/pending` with its figures, and so do
-the project's own checks that fail on it (flat timing, lane report). The
-chip's sign-off command is run whole with
-`signoff run signoff/phrae_ddm.toml`; in the fifth whole run it took 49
-minutes, drc last, beside the project's own checks.
+The lane capture stands in `signoff/pending` with its figures, under its
+own keys for flat timing and the lane report, so that any other miss of
+those checks fails them. The chip's sign-off command is run whole with
+`signoff run signoff/phrae_ddm.toml`; in the sixth whole run its checks
+but drc took 52 minutes, and drc had not ended after 70.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 17fa11b. Its last change made the link count
-every request dropped during a core reset: the drop event crossed into the
-core clock by a handshake that held one event in flight and one pending, so
-three drops in one reset were counted as two, and the chip bench now drops
-three. On the frozen RTL the chip bench passes all 18 items, coverage is 99.7%
-of lines and 99.2% of branches, the mutant check catches 26 of 30 and 14 of
-20, and the four-state check passes. The partition's RTL has not changed
-since its whole sign-off run at 4044ebd. Later changes to the logic come as
-ECOs, with the frozen design's RTL and scripts left as they are.
+The RTL of release 1.1 is frozen at commit 611185d, at which the sixth whole
+run laid out both levels (`runs/signoff_run_6.rst`). It differs from release
+1.0 (17fa11b) in four places, each with a test that fails on release 1.0:
+
+- a flush of the lane FIFOs that abandons a summation sets the map back, so
+  the next summation no longer sums into the held map (`reset_lane0`,
+  `reset_lane1` and `lane_slip` runs);
+- the partition keeps `res_valid` and its result until the result moves, from
+  two output slots, so any `res_ready` pattern makes progress (`alternate` run
+  of `make bench-band-unit`);
+- the link receiver takes the payload of a write of any length whole
+  (`link_errors` run);
+- the link decoder parses and holds the next request while an older one waits
+  for the response path, so two writes sent right after a host reset are both
+  carried out (`reset_host` run).
+
+Release 1.1 is a whole run from an empty build folder, so no ECO or metal
+change script stands beside the flow.
 
 Known gaps in verification
 --------------------------
@@ -133,8 +133,9 @@ found, and are listed so that a later test can close them:
   with every eighth result and a bank grants within five cycles. Sign-off's
   coverage excludes them with that reason. The partition testbench
   (`tb/band_tb.sv`, run by `make bench-band-unit`) holds `res_ready` low at
-  the partition and through a full skid buffer and checks every result, but
-  it is not one of sign-off's benches.
+  the partition and through a full skid buffer, and drives it high in every
+  other cycle in both phases, and checks every result, but it is not one of
+  sign-off's benches.
 - Round-robin order in the bank arbiters does not show at the pins, since no
   request waits more than one cycle. The bank-level testbench checks the order
   of every grant.
@@ -145,10 +146,9 @@ found, and are listed so that a later test can close them:
   receive the response to a request that it sent before the reset, up to about
   840 host cycles later behind a map reply, and a map cut by a host reset is
   still marked read. The interface manual specifies both and the `reset_host`
-  run tests them, but the link's limit of two unanswered requests does not
-  count such a request. A host that sends two longest writes right after the
-  reset while the old request still waits could lose the second; this is read
-  from the RTL and not tested.
+  run tests them. The host counts only the requests that it sends after the
+  reset, and the same run sends two four-word writes right after a host reset
+  in a map reply and checks that both are carried out.
 - The partition's 32-bit result saturation and the 65,535 limit of
   `LANE_DROPS` and of the ramp counters are reached only in the unit benches of
   `make bench-band-unit`, not through the chip's pins. The block index at
@@ -223,15 +223,17 @@ checks are: the four-state check, the scan shift through every chain of both
 levels, flat timing across the hierarchy with the core clock's insertion and
 skew and the lane report (`flow/phrae_ddm/scripts.mk`), the partition's
 final utilization, the chip's channels, and the IR drop of both levels added
-per rail. It took 3 hours 41 minutes at 058b652 (`runs/signoff_run_5.rst`) and
-runs outside CI.
+per rail. At 611185d it started at 00:02 UTC and reached the chip's drc at about 04:00
+(`runs/signoff_run_6.rst`); it runs outside CI. `make ddm_band-eco` and
+`make ddm_band-eco-signoff` then run the partition's ECO on that run's final
+database and its sign-off (`runs/band_eco_1.rst`).
 
 `make handoff` writes the views that chip integration takes into
 `build/handoff/`: GDS of the partition and of the chip (with pad ring, seal
 ring and fill), the partition's LEF and its Liberty at slow, typical and
 fast, netlists of both levels with and without supply pins, SPEF of both
-levels at each corner, and standalone SDC of both levels for `func` and
-`shift`. `doc/integration.rst` lists each view's source stage and corner.
+levels at each corner, standalone SDC of both levels for `func` and
+`shift`, and the lane report. `doc/integration.rst` lists each view's source stage and corner.
 
 Other targets: `make cases` regenerates `tests/cases/` from the model, and
 `make ddm_band-views`, `make phrae_ddm-route` and `make phrae_ddm-gds` build
