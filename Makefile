@@ -19,6 +19,7 @@ include tb/sims.mk
 include flow/phrae_ddm/scripts.mk
 include flow/handoff.mk
 include flow/ddm_band/eco_final.mk
+include flow/phrae_ddm/eco_final.mk
 
 cases:
 	$(PYTHON) -m model.generate_cases

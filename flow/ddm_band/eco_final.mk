@@ -12,7 +12,18 @@ BAND_ECO_SETTINGS := BAND_ECO_WIRE_REACH=400 BAND_ECO_WIRE_BUFFER=sg13g2_buf_4 B
 .PHONY: ddm_band-eco ddm_band-eco-signoff
 ddm_band-eco: $(BAND_ECO_RESULTS)/6_final.gds
 
-$(BAND_ECO_RESULTS)/6_final.odb: $(BAND_RESULTS)/6_final.odb flow/ddm_band/eco_final.tcl
+# content stamp of the ECO's inputs, which are read, not prerequisites: the
+# ECO runs again when the content of one changes, and a missing one stops it
+BAND_ECO_INPUTS := $(BAND_RESULTS)/6_final.odb $(addprefix $(BAND_RESULTS)/6_final_,slow.spef typ.spef fast.spef) \
+  $(BAND_RESULTS)/1_2_yosys.v $(BAND_RESULTS)/1_2_yosys.sdc flow/ddm_band/eco_final.tcl flow/ddm_band/eco_final.mk \
+  flow/ddm_band/route.tcl flow/ddm_band/extract.tcl flow/ddm_band/report.tcl
+.PHONY: ddm_band-eco-force
+ddm_band-eco-force:
+build/ddm_band_eco.stamp: ddm_band-eco-force
+	@{ sha256sum $(BAND_ECO_INPUTS) && echo '$(BAND_ECO_SETTINGS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BAND_ECO_RESULTS)/6_final.odb: build/ddm_band_eco.stamp
 	rm -rf $(BAND_ECO_BUILD)
 	mkdir -p $(BAND_ECO_RESULTS)
 	cp $(BAND_RESULTS)/1_2_yosys.v $(BAND_RESULTS)/1_2_yosys.sdc $(BAND_RESULTS)/mem.json $(BAND_ECO_RESULTS)/ 2>/dev/null || true
