@@ -26,13 +26,19 @@ for {set pass 1} {1} {incr pass} {
     utl::error FLW 55 "repair pass $pass ended without writing its state"
   }
   set done ""
+  set chosen ""
   source $state_file
   if {$done eq "1"} break
   if {$done ne "0" || ![file exists $build/5_3_eco_pass[expr {$pass + 1}].odb]} {
     utl::error FLW 56 "repair pass $pass left no database for the next pass"
   }
 }
+if {$chosen ne ""} {
+  exec env PHRAE_DDM_ECO_PASS=$chosen PHRAE_DDM_ECO_FINISH=1 \
+    openroad -exit -no_init -no_splash -threads $::env(PHRAE_DDM_ROUTE_THREADS) \
+    $::env(PHRAE_DDM_FLOW)/eco_pass.tcl >@ stdout 2>@ stderr
+}
 if {![file exists $build/5_3_eco.odb]} {
   utl::error FLW 57 "the repair stage ended without its database"
 }
-utl::report "repair stage: ended after pass $pass"
+utl::report "repair stage: ended after pass $pass[expr {$chosen ne {} ? ", on pass $chosen's database" : {}}]"

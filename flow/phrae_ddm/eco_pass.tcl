@@ -12,6 +12,7 @@ if {$pass > 1} {
 } else {
   set clock_passes 0
   set previous ""
+  set best ""
 }
 set spef_stem $build/5_3_eco_pass$pass
 read_db $spef_stem.odb
@@ -432,6 +433,34 @@ proc finish {} {
   exit 0
 }
 
+# The stage ends on the best database that it has read, not on the last: on
+# the sixth whole run pass 6 read setup +0.025 ns with every other figure
+# met, sized two cells and routed 13 nets, and pass 7 read -0.329 ns on a
+# fanout buffer that repair_design had put in; the stage, at its limit,
+# ended on pass 7 (runs/signoff_run_6.rst). best is {pass worst} of the
+# pass with the highest worst slack of setup, hold and shift hold among
+# those with no antenna and no electrical miss. Where it is not this pass,
+# the stage ends, and eco.tcl ends it again on that pass's database in a
+# session of its own (PHRAE_DDM_ECO_FINISH).
+proc stop_stage {} {
+  if {$::best ne "" && [lindex $::best 0] != $::pass
+      && ($::antennas > 0 || $::electrical > 0 || [lindex $::best 1] > $::worst)} {
+    utl::warn FLW 85 [format "repair pass %d read a worst slack of %.3f ns against this pass's %.3f ns; the stage ends on its database" \
+      [lindex $::best 0] [lindex $::best 1] $::worst]
+    set file [open $::state_file w]
+    puts $file "set done 1"
+    puts $file [list set chosen [lindex $::best 0]]
+    close $file
+    exit 0
+  }
+  finish
+}
+if {[info exists ::env(PHRAE_DDM_ECO_FINISH)]} {
+  set state_file $build/5_3_eco_state_end.tcl
+  utl::report "repair stage: ends on pass $pass's database"
+  finish
+}
+
 set_thread_count $::env(PHRAE_DDM_ROUTE_THREADS)
 exec env EXTRACT_ODB=$spef_stem.odb EXTRACT_SPEF_STEM=$spef_stem \
   openroad -exit -no_init -no_splash -threads $::env(PHRAE_DDM_ROUTE_THREADS) \
@@ -462,6 +491,10 @@ utl::report [format "repair pass %d: core clock top %.3f to %.3f ns, partition r
   [expr {$target * 1e9}] $clock_short]
 utl::report "repair pass $pass: $electrical slew, capacitance and fanout misses at the slow corner"
 utl::report "repair pass $pass: [llength $aggressors] signal nets whose coupling to a clock net grew by $::aggressor_growth fF or more"
+set worst [expr {min($setup, $hold, $shift_hold)}]
+if {$antennas == 0 && $electrical == 0 && ($best eq "" || $worst > [lindex $best 1])} {
+  set best [list $pass $worst]
+}
 set met [expr {$setup >= 0 && $hold >= 0 && $shift_hold >= 0 && $antennas == 0}]
 if {$met && $clock_short <= $clock_settled && $electrical == 0} finish
 # The pass after the limit, once, where timing and antennas are met and
@@ -477,7 +510,7 @@ if {$pass > $passes} {
     utl::report "repair pass $pass: past the limit of $passes passes, a closing pass of sizing at slew and capacitance misses only"
   } else {
     utl::warn FLW 43 "repair stopped at its limit of $passes passes"
-    finish
+    stop_stage
   }
 }
 # A pass that moves the clock repairs no timing: the timer reads the nets
@@ -495,7 +528,7 @@ if {!$clock_pass && !$closing && $previous ne ""} {
       && min($shift_hold, 0) <= min($last_shift_hold, 0) && $antennas >= $last_antennas
       && $clock_short >= $last_clock_short && $electrical >= $last_electrical} {
     utl::warn FLW 44 "repair stopped: pass [expr {$pass - 1}] gained nothing"
-    finish
+    stop_stage
   }
 }
 if {$clock_pass} {
@@ -511,7 +544,9 @@ foreach net [$block getNets] {
 remove_fillers
 set locked {}
 set before_masters {}
+set existing {}
 foreach inst [$block getInsts] {
+  dict set existing [$inst getName] 1
   if {[$inst getPlacementStatus] eq "PLACED"} {
     lappend locked $inst
     dict set before_masters [$inst getName] [[$inst getMaster] getName]
@@ -608,10 +643,24 @@ if {!$clock_pass} {
 # those nets held by set_dont_touch through it, stopped OpenROAD on a
 # segmentation fault in the setup repair after it (runs/chip_eco_7.rst).
 # The closing pass after the limit sizes such a buffer up instead.
+#
+# A size-one buffer that repair_design puts in goes to sg13g2_buf_4 at once.
+# The repair weighs it on a wire estimated from placement, and the routed
+# wire can be far longer: on the sixth whole run pass 6 read every endpoint
+# met, repair_design put fanout28431 (sg13g2_buf_1) on a net of the register
+# block, and pass 7's extraction read 192 fF on it, 1.08 ns and a setup
+# miss of -0.329 ns (runs/signoff_run_6.rst).
 if {!$closing} {
   unset_case_analysis $test_pins
   guarded_repair repair_design -slew_margin 20 -cap_margin 20
   set_case_analysis 0 $test_pins
+  set fanout_sized 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $existing [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_buf_1"} continue
+    replace_cell [$inst getName] sg13g2_buf_4
+    incr fanout_sized
+  }
+  utl::report "repair pass $pass: $fanout_sized size-one buffers of repair_design to sg13g2_buf_4"
 }
 
 # Setup is repaired by sizing alone: buffering a routed net stopped on nets
@@ -832,4 +881,5 @@ puts $file [list set done 0]
 puts $file [list set target $target]
 puts $file [list set clock_passes $clock_passes]
 puts $file [list set previous $previous]
+puts $file [list set best $best]
 close $file
