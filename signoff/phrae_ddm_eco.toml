@@ -19,7 +19,7 @@ views = "build/ddm_band_eco/views"
 build = "build/phrae_ddm_eco"
 
 [files]
-synth = "$build/1_synth.v"
+synth = "build/phrae_ddm/1_synth.v"
 odb = "$build/6_final.odb"
 gds = "$build/6_final.gds"
 
