@@ -86,7 +86,7 @@ $(BAND_ECO_VIEWS_FILES) &: $(BAND_ECO_BUILD)/stamps/views
 
 PHRAE_DDM_ECO_INPUTS := $(PHRAE_DDM_ECO_START)/6_final.odb $(PHRAE_DDM_ECO_START)/6_final_slow.spef \
   $(PHRAE_DDM_ECO_START)/6_final_fast.spef $(PHRAE_DDM_SDC) \
-  $(addprefix $(PHRAE_DDM_FLOW)/,eco_final.tcl eco_final.mk read.tcl wire_rc.tcl channels.tcl access.tcl connect.tcl finish.tcl extract.tcl report.tcl) \
+  $(addprefix $(PHRAE_DDM_FLOW)/,eco_final.tcl read.tcl wire_rc.tcl channels.tcl access.tcl connect.tcl finish.tcl extract.tcl report.tcl) \
   flow/ddm_band/extract.tcl
 $(PHRAE_DDM_ECO_BUILD)/stamps/eco: $(BAND_ECO_VIEWS_FILES) phrae_ddm-eco-force
 	$(call phrae_ddm_eco_stamp,$(PHRAE_DDM_ECO_INPUTS) $(BAND_ECO_VIEWS_FILES),$(PHRAE_DDM_ECO_SETTINGS))
@@ -100,11 +100,17 @@ $(PHRAE_DDM_ECO_BUILD)/6_final.odb: $(PHRAE_DDM_ECO_BUILD)/stamps/eco
 $(PHRAE_DDM_ECO_BUILD)/6_final.gds: $(PHRAE_DDM_ECO_BUILD)/6_final.odb $(BAND_ECO_VIEWS_FILES)
 	$(PHRAE_DDM_ECO_MAKE) $(PHRAE_DDM_ECO_BUILD)/6_final.gds
 
+# the start's stitching log and chain list, which the scan shift check reads
+# beside the chip's database; the ECO changes no chain
+$(PHRAE_DDM_ECO_BUILD)/3_2_scan.chains $(PHRAE_DDM_ECO_BUILD)/logs/3_2_scan.log &: $(PHRAE_DDM_ECO_BUILD)/6_final.odb
+	cp $(PHRAE_DDM_ECO_START)/3_2_scan.chains $(PHRAE_DDM_ECO_BUILD)/3_2_scan.chains
+	cp $(PHRAE_DDM_ECO_START)/logs/3_2_scan.log $(PHRAE_DDM_ECO_BUILD)/logs/3_2_scan.log
+
 # Sign-off of the chip ECO beside the project's own scripts on its databases,
 # as make signoff runs them; every step runs, and the target fails if any did.
 PHRAE_DDM_ECO_SCRIPTS := phrae_ddm-timing handoff scan-shift-band scan-shift-chip ddm_band-utilization \
   phrae_ddm-floorplan-check
-phrae_ddm-eco-signoff: $(PHRAE_DDM_ECO_BUILD)/6_final.gds
+phrae_ddm-eco-signoff: $(PHRAE_DDM_ECO_BUILD)/6_final.gds $(PHRAE_DDM_ECO_BUILD)/3_2_scan.chains
 	@mkdir -p $(PHRAE_DDM_ECO_BUILD)/logs; status=0; \
 	{ signoff run signoff/phrae_ddm_eco.toml $(SIGNOFF_FLAGS) > $(PHRAE_DDM_ECO_BUILD)/logs/signoff.log 2>&1; } & chip=$$!; \
 	for target in $(PHRAE_DDM_ECO_SCRIPTS); do \

@@ -21,7 +21,15 @@
 #   its last trim buffer (flow/lane_capture/design_2.tcl, trim_lane). The
 #   lane stage sets trims on wires estimated from placement, and in the
 #   sixth whole run lane 0's pin 0 took two, which the extraction read as
-#   0.07 to 0.18 ns too late against the other pins.
+#   0.07 to 0.18 ns too late against the other pins;
+# - lane falling-edge branches: a pin whose falling-edge flop's data comes
+#   after its rising-edge flop's by more than the trim step less than at
+#   every other pin of its lane gets a sg13g2_buf_1 ahead of the
+#   falling-edge flop. A lane's skew is the spread of clock less data over
+#   both edges' flops, and on the first run of this ECO lane 0's pin 0 had
+#   its falling-edge data 0.333 ns after its rising-edge data, against
+#   0.407 to 0.424 ns at the other pins, which alone made a spread of
+#   0.417 ns at slow (runs/chip_eco_final_1.rst).
 source $::env(PHRAE_DDM_FLOW)/read.tcl
 set start $::env(PHRAE_DDM_ECO_START)
 set margin $::env(PHRAE_DDM_ECO_FINAL_SETUP_MARGIN)
@@ -240,6 +248,56 @@ foreach lane {0 1} {
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $out_net
 }
+
+# Lane falling-edge branches: the earliest data arrival at slow at each
+# pin's two flops, from the data port.
+proc data_arrival {pin_name} {
+  set end [lindex [find_timing_paths -to [get_pins $pin_name] -path_delay min -corner slow] 0]
+  if {$end eq "" || ![$end is_check]} {
+    utl::error FLW 86 "no hold check at $pin_name"
+  }
+  return [sta::time_sta_ui [[$end path] arrival]]
+}
+set master_buf1 [[ord::get_db] findMaster sg13g2_buf_1]
+foreach lane {0 1} {
+  set gaps {}
+  foreach pin {0 1 2 3} {
+    set flop "u_front.u_lane$lane.u_capture"
+    set fall [data_arrival "$flop.fall_sample\\\[$pin\\\]\$_DFF_P_/D"]
+    set rise [data_arrival "$flop.rise_sample\\\[$pin\\\]\$_DFF_P_/D"]
+    lappend gaps [expr {$fall - $rise}]
+  }
+  utl::report [format "chip eco: lane %d falling-edge data after rising-edge data by pin %s ns" $lane \
+    [lmap gap $gaps {format %.3f $gap}]]
+  foreach pin {0 1 2 3} {
+    set others [lreplace $gaps $pin $pin]
+    set shortest [tcl::mathfunc::min {*}$others]
+    if {[lindex $gaps $pin] >= $shortest - $trim_step} continue
+    set flop [$block findInst "u_front.u_lane$lane.u_capture.fall_sample\\\[$pin\\\]\$_DFF_P_"]
+    if {$flop eq "NULL"} {
+      utl::error FLW 87 "no falling-edge flop for lane $lane pin $pin"
+    }
+    set d [$flop findITerm D]
+    set old_net [$d getNet]
+    set name u_front.u_lane$lane.u_capture.pin${pin}_eco_fall
+    set buffer [odb::dbInst_create $block $master_buf1 $name]
+    set new_net [odb::dbNet_create $block ${name}_net]
+    set held [$flop isDoNotTouch]
+    $flop setDoNotTouch 0
+    $d disconnect
+    $d connect $new_net
+    $flop setDoNotTouch $held
+    [$buffer findITerm A] connect $old_net
+    [$buffer findITerm X] connect $new_net
+    lassign [$flop getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend touched $buffer
+    utl::report [format "chip eco: lane %d pin %d falling-edge data %.3f ns after rising-edge, %.3f ns at the nearest other pin; %s ahead of the falling-edge flop" \
+      $lane $pin [lindex $gaps $pin] $shortest $name]
+  }
+}
+global_connect
 
 # The figures as the edits leave them: new and changed nets from placement,
 # the rest extracted.
