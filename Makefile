@@ -2,6 +2,7 @@
 #
 # make check      the checks that CI runs (about 20 minutes)
 # make signoff    every level from a clean checkout to GDS, then sign-off and the project's own scripts
+# make release    make signoff, then the partition and chip ECOs on its final databases, each signed off
 # make cases      regenerate tests/cases from the model
 
 SHELL := /bin/bash
@@ -9,7 +10,7 @@ PYTHON ?= python3
 THREADS ?= 4
 export NUM_CORES := $(THREADS)
 
-.PHONY: check cases model-test bench-band bench-chip bench-bank-pipeline bench-band-unit early-chip-synth signoff clean \
+.PHONY: check cases model-test bench-band bench-chip bench-bank-pipeline bench-band-unit early-chip-synth signoff release clean \
   ddm_band-utilization phrae_ddm-floorplan-check ir-sum handoff
 
 include flow/ddm_band/rules.mk
@@ -121,5 +122,16 @@ signoff:
 	$(MAKE) --no-print-directory ir-sum || { echo "make signoff: ir-sum failed"; status=1; }; \
 	exit $$status
 
+# Release 1.1 as it was built: the whole run, then the partition ECO and the
+# chip ECO on its final databases (flow/ddm_band/eco_final.mk,
+# flow/phrae_ddm/eco_final.mk), each signed off with its own configuration.
+# The whole run's status does not stop the ECOs; the release's is theirs.
+release:
+	-$(MAKE) --no-print-directory signoff
+	@status=0; \
+	$(MAKE) --no-print-directory ddm_band-eco-signoff || { echo "make release: ddm_band-eco-signoff failed"; status=1; }; \
+	$(MAKE) --no-print-directory phrae_ddm-eco-signoff || { echo "make release: phrae_ddm-eco-signoff failed"; status=1; }; \
+	exit $$status
+
 clean:
-	rm -rf build/ddm_band build/phrae_ddm build/signoff
+	rm -rf build/ddm_band build/phrae_ddm build/signoff build/ddm_band_eco build/ddm_band_eco.stamp build/phrae_ddm_eco

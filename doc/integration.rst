@@ -11,8 +11,8 @@ under "Known misses" below.
 Pad ring
 --------
 
-The die is 5,675 um by 3,305 um, 18,755,875 um2 (``runs/signoff_run_5.rst``,
-the fifth whole run). The pad rows
+The die is 5,689 um by 3,312 um, 18,841,968 um2 (``runs/signoff_run_6.rst``,
+the sixth whole run, which the chip ECO keeps). The pad rows
 stand 140 um inside the die edge, behind the 70 um seal ring and the 70 um
 bond pads. Every pad cell has a ``bondpad_70x70`` outside it, the four corners
 take ``sg13g2_Corner`` and the gaps are closed with ``sg13g2_Filler*`` cells.
@@ -263,10 +263,10 @@ Lane data window
 ----------------
 
 The lane report (``make phrae_ddm-lane-report``, in
-``build/phrae_ddm/timing/lane_report.rst``) gives, for each lane, the data
-window at the pads that the capture needs: the digitizer's 4.4 ns less the
-lane's worst setup and hold slack. On the final extraction of
-``runs/signoff_run_5.rst``:
+``build/phrae_ddm/timing/lane_report.rst``, and in the hand-off) gives, for
+each lane, the data window at the pads that the capture needs: the
+digitizer's 4.4 ns less the lane's worst setup and hold slack. On the final
+extraction of the chip ECO of release 1.1 (``runs/chip_eco_final_1.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -276,20 +276,20 @@ lane's worst setup and hold slack. On the final extraction of
      - Fast corner
      - Across both corners
    * - 0
-     - 2.358 ns (setup -0.815 ns, hold +2.857 ns)
-     - 1.297 ns (setup +3.505 ns, hold -0.402 ns)
-     - 5.617 ns
+     - 2.460 ns (setup -0.925 ns, hold +2.865 ns)
+     - 1.377 ns (setup +3.483 ns, hold -0.461 ns)
+     - 5.785 ns
    * - 1
-     - 2.358 ns (setup -0.873 ns, hold +2.915 ns)
-     - 1.301 ns (setup +3.532 ns, hold -0.433 ns)
-     - 5.706 ns
+     - 2.268 ns (setup -0.702 ns, hold +2.835 ns)
+     - 1.297 ns (setup +3.550 ns, hold -0.447 ns)
+     - 5.549 ns
 
 Each corner alone fits in the 4.4 ns that the digitizer keeps stable, but no
 one chip meets both: the window that the capture needs over process and
-temperature is 5.6 to 5.7 ns: lane 0 needs its data stable 0.815 ns before
-the digitizer's window starts and 0.402 ns after it ends, lane 1 0.873 and
-0.433 ns. With the digitizer as specified the capture misses (design review
-R1). Per-lane skew is 0.251 and 0.245 ns at slow and 0.121 and 0.122 ns at
+temperature is 5.5 to 5.8 ns: lane 0 needs its data stable 0.925 ns before
+the digitizer's window starts and 0.461 ns after it ends, lane 1 0.702 and
+0.447 ns. With the digitizer as specified the capture misses (design review
+R1). Per-lane skew is 0.383 and 0.206 ns at slow and 0.183 and 0.118 ns at
 fast, within 0.4 ns.
 
 Host link
@@ -354,6 +354,12 @@ the chip's timing scripts, so that the lane report comes from the same run.
 the final netlists. The folder is never committed, and each run first
 removes the views of the last. Each file's size, digest and source path are
 listed in ``build/handoff/manifest.tsv``.
+
+Release 1.1 is handed off from its ECOs: ``make phrae_ddm-eco-signoff``
+writes the same 21 views into ``build/phrae_ddm_eco/handoff/``, with the
+same table of sources, from the partition ECO's final database, views and
+GDS (``build/ddm_band_eco``) and the chip ECO's (``build/phrae_ddm_eco``),
+after the lane report of that layout (``runs/chip_eco_final_1.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -462,16 +468,15 @@ the target.
 Known misses
 ------------
 
-The sixth whole run (``runs/signoff_run_6.rst``, commit 611185d) lays out
-release 1.1. Its partition missed setup by 0.026 ns on one path; the ECO
-of ``runs/band_eco_1.rst`` closes it, and the partition after the ECO is
-signed off (``signoff/ddm_band_eco.toml``, SIGNOFF PASS). The hand-off
-views of that run still hold the partition before the ECO. The chip is not
-signed off. The lane capture stands in ``signoff/pending``, under
-``flat_timing_lane_capture`` and ``lane_report_capture`` for the project's
-own checks. Any other miss of flat timing or of the lane report fails its
-target and ``make signoff``, as the core clock miss and lane 0's skew below
-did.
+Release 1.1 is the sixth whole run (``runs/signoff_run_6.rst``, commit
+611185d) with an ECO on each level: the partition's
+(``runs/band_eco_1.rst``, SIGNOFF PASS) and the chip's, which carries it
+(``runs/chip_eco_final_1.rst``, SIGNOFF OPEN). The hand-off views come from
+that layout. The chip's one open item is the lane capture, which stands in
+``signoff/pending``, under ``flat_timing_lane_capture`` and
+``lane_report_capture`` for the project's own checks. Any other miss of
+flat timing or of the lane report fails its target, as the whole run's core
+clock miss and lane 0's skew did before the ECO.
 
 .. list-table::
    :header-rows: 1
@@ -481,24 +486,11 @@ did.
      - Limit
      - Run
    * - lane capture slack (design review R1)
-     - setup -0.993 and -0.702 ns at slow, hold -0.461 and -0.454 ns at fast
-       for lanes 0 and 1 (lane report); a data window of 5.854 and 5.557 ns
+     - setup -0.925 and -0.702 ns at slow, hold -0.461 and -0.447 ns at fast
+       for lanes 0 and 1 (lane report); a data window of 5.785 and 5.549 ns
        is needed
      - no violation; 4.4 ns window
-     - ``runs/signoff_run_6.rst``
-   * - core clock setup, flat
-     - -0.329 ns on 18 endpoints, band 3's configuration valid from the
-       register block's address decode
-     - no violation
-     - ``runs/signoff_run_6.rst``
-   * - lane 0 skew at slow
-     - 0.465 ns
-     - 0.4 ns
-     - ``runs/signoff_run_6.rst``
-   * - clock slew at the typical corner
-     - 172 ps at 5 clock pins of bank 3's slot 0
-     - 150 ps
-     - ``runs/signoff_run_6.rst``
+     - ``runs/chip_eco_final_1.rst``
 
 The chip-wide core clock skew passes at 0.768 ns against 0.8 ns. It failed
 on the fourth whole run at 0.883 ns, when a net that the repair stage

@@ -515,3 +515,14 @@ area without macros.
      - lvs clean; drc not finished
      - 51,497 cells less core and I/O fill (no decap)
      - signoff_run_6.rst
+   * - chip_eco_final_1
+     - phrae_ddm
+     - 0525079's ``make phrae_ddm-eco`` on signoff_run_6's final database, with band_eco_1's partition
+     - 14 size-one buffers sized, a clock buffer at 5 flops, a lane trim buffer out and two falling-edge buffers in; ``signoff/phrae_ddm_eco.toml`` SIGNOFF OPEN, slack open on the lane capture alone, 30 checks pass with drc, lvs and ``[frozen]``; own checks pass but the pending lane capture (lane 0 skew 0.383 ns)
+     - -0.925 (lane capture); +0.122 core flat
+     - -11.55 (lane capture)
+     - -0.461 (lane capture); +0.068 core, shift +0.060
+     - none in the ECO
+     - 0 (drc, without the extra rules)
+     - 51,499 cells less core and I/O fill (no decap)
+     - chip_eco_final_1.rst

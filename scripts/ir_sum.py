@@ -3,7 +3,8 @@
     python3 scripts/ir_sum.py [PARTITION_REPORT CHIP_REPORT]
 
 The reports are sign-off's report.json of each level, by default
-build/signoff/ddm_band/report.json and build/signoff/phrae_ddm/report.json.
+build/signoff/ddm_band/report.json and build/signoff/phrae_ddm/report.json;
+an ECO's report (ddm_band-eco, phrae_ddm-eco) stands for its level.
 """
 
 import json
@@ -32,7 +33,8 @@ def level_drops(path, design):
     except (OSError, ValueError) as error:
         check(False, f"{design}: no readable report at {path} ({error})")
         return {}
-    check(report.get("name") == design, f"{path} is the report of {design} ({report.get('name')})")
+    # the level's whole run, or its ECO on that run's final database
+    check(report.get("name") in (design, f"{design}-eco"), f"{path} is the report of {design} ({report.get('name')})")
     ir = report.get("checks", {}).get("ir")
     if ir is None:
         check(False, f"{design}: the report has no ir check (not run: {'ir' in report.get('not_run', [])})")

@@ -107,7 +107,9 @@ $(PHRAE_DDM_ECO_BUILD)/3_2_scan.chains $(PHRAE_DDM_ECO_BUILD)/logs/3_2_scan.log 
 	cp $(PHRAE_DDM_ECO_START)/logs/3_2_scan.log $(PHRAE_DDM_ECO_BUILD)/logs/3_2_scan.log
 
 # Sign-off of the chip ECO beside the project's own scripts on its databases,
-# as make signoff runs them; every step runs, and the target fails if any did.
+# as make signoff runs them, then the sum of IR drop of both ECOs' sign-off
+# reports; every step runs, and the target fails if any did. The four-state
+# check reads the RTL alone, which the ECOs leave as the whole run had it.
 PHRAE_DDM_ECO_SCRIPTS := phrae_ddm-timing handoff scan-shift-band scan-shift-chip ddm_band-utilization \
   phrae_ddm-floorplan-check
 phrae_ddm-eco-signoff: $(PHRAE_DDM_ECO_BUILD)/6_final.gds $(PHRAE_DDM_ECO_BUILD)/3_2_scan.chains
@@ -117,6 +119,8 @@ phrae_ddm-eco-signoff: $(PHRAE_DDM_ECO_BUILD)/6_final.gds $(PHRAE_DDM_ECO_BUILD)
 	  $(PHRAE_DDM_ECO_MAKE) $$target || { echo "make phrae_ddm-eco-signoff: $$target failed"; status=1; }; \
 	done; \
 	wait $$chip || status=1; cat $(PHRAE_DDM_ECO_BUILD)/logs/signoff.log; \
+	$(PYTHON) scripts/ir_sum.py build/signoff/ddm_band-eco/report.json build/signoff/phrae_ddm-eco/report.json \
+	  || { echo "make phrae_ddm-eco-signoff: ir-sum failed"; status=1; }; \
 	exit $$status
 
 endif

@@ -13,50 +13,53 @@ link.
 
 ![Chip after routing](doc/images/phrae_ddm_routed.png)
 
-The routed chip of the sixth whole run (`runs/signoff_run_6.rst`): four
-partitions in a row, map banks north and south of them, the lane capture and
-filter bank along the west pads, the link along the east pads and the pad
-ring around.
+The routed chip of release 1.1 after its ECO (`runs/chip_eco_final_1.rst`):
+four partitions in a row, map banks north and south of them, the lane
+capture and filter bank along the west pads, the link along the east pads
+and the pad ring around.
 
 Status
 ------
 
-Release 1.1 is not signed off. Its RTL (commit 611185d) mends four faults at
-the ports of release 1.0, and the sixth whole `make signoff` from an empty
-build folder laid it out (`runs/signoff_run_6.rst`, started at 00:02 UTC).
-The figures below come from that run unless a row names another.
+Release 1.1 is one layout: the sixth whole `make signoff` from an empty
+build folder (`runs/signoff_run_6.rst`, RTL commit 611185d), then an ECO on
+each level's final database, each signed off with its own configuration.
+The figures below come from that layout unless a row names another run.
 
-The partition of that run missed setup by 0.026 ns on one path of its
-drain. An ECO on its final database (`make ddm_band-eco`,
-`runs/band_eco_1.rst`) put in three buffers and is signed off with its own
-configuration, `signoff/ddm_band_eco.toml`: SIGNOFF PASS, 30 checks, setup
-+0.194 ns, hold +0.064 ns, die 1,788,696 um2 against the goal of 1,800,000.
-The chip and the hand-off views still hold the partition as the whole run
-built it, before the ECO.
+- The partition ECO (`make ddm_band-eco`, `runs/band_eco_1.rst`) put in
+  three buffers on the one drain path that the whole run left 0.026 ns short:
+  SIGNOFF PASS with `signoff/ddm_band_eco.toml`, 30 checks, setup +0.194 ns,
+  hold +0.064 ns, die 1,788,696 um2 against the goal of 1,800,000.
+- The chip ECO (`make phrae_ddm-eco`, `runs/chip_eco_final_1.rst`) carries
+  that partition. It sized 14 size-one buffers on the register block's paths
+  up, which takes flat core setup from -0.329 ns to +0.122 ns. It put a
+  buffer at five bank 3 flops whose clock slew missed at the typical corner,
+  and it took one trim buffer out of lane 0's pin 0 and put a buffer ahead
+  of each lane's pin 0 falling-edge flop, which takes lane 0's skew from
+  0.465 to 0.383 ns. Its sign-off with `signoff/phrae_ddm_eco.toml` is
+  SIGNOFF OPEN: 30 checks pass, drc and lvs among them, and `[frozen]`
+  finds no change of ports, logic, pins or outline; the slack items are open
+  on the lane capture alone.
 
-The chip is not signed off. Its repair stage ended at its pass limit with a
-core setup miss that its last pass had made: flat timing reads -0.329 ns on
-18 core clock endpoints (band 3's configuration valid from the register
-block's address decode, through a size-one fanout buffer on a 192 fF net),
-besides the lane capture (design review R1): setup -0.993 ns and hold
--0.461 ns on its 16 endpoints. Flat timing now judges the core clock on its
-own key and fails on that miss. Sign-off's slack item for setup at slow
-holds both, so the command's verdict on that item is open under a pending
-row that allows only the lane capture's 16 endpoints; the row is kept with
-that reason. The chip's sign-off fails clocks on the typical corner's
-clock slew (172 ps at 5 pins against 150 ps) and passes lvs, electrical,
-antenna, gatesim, mutants and the rest. Its drc was still running when the
-run was ended, so the command gave no verdict.
+The one item that keeps the chip from SIGNOFF PASS is the lane capture
+(design review R1): setup -0.925 ns and hold -0.461 ns on its 16 endpoints,
+flat and in sign-off's slack items. It stands in `signoff/pending` with its
+figures; the two slack rows allow its 16 endpoints and no more. Flat timing
+judges every other endpoint on its own key and passes.
 
-The project's own checks besides flat timing and the lane capture:
+The project's own checks on that layout (`make phrae_ddm-eco-signoff`):
+- flat timing: core setup +0.122 ns at slow and hold +0.068 ns (func) and
+  +0.060 ns (shift) at fast, with the partitions flat; 24 of 24 verdicts
+  pass, the lane capture's pending;
 - chip-wide core clock skew: 0.768 ns against 0.8 ns (insertion 4.306 ns);
-- per-lane skew: lane 0 reads 0.465 ns at slow against 0.4 ns, a miss that
-  fails the lane report; the other three figures pass;
+- per-lane skew: 0.383 and 0.206 ns at slow, 0.183 and 0.118 ns at fast,
+  against 0.4 ns;
 - the channels hold only repeaters, and the partition's utilization is 51.7%;
-- scan shift through every chain of both levels, and the four-state check;
-- the hand-off, 21 views with the lane report;
-- the sum of IR drop of both levels was not run, since it follows the chip's
-  sign-off.
+- scan shift through every chain of both levels; the four-state check ran in
+  the whole run, on the same RTL;
+- the hand-off, 21 views with the lane report, from both ECOs' databases;
+- the sum of IR drop of both levels: 1.132% on VDD and 1.039% on VSS
+  against 3%, run by hand after the target (`runs/chip_eco_final_1.rst`).
 
 The chip's sign-off leaves out the kit's extra DRC rules, as a release run
 over 10,000 cells does (`signoff/phrae_ddm.toml` gives the reason). The
@@ -66,39 +69,40 @@ extracted parasitics.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| map cycles, 0.1 ms, four bands | at most 8,000 | 8,000 (drain 102 beside it) | sign-off bench, `runs/signoff_run_6.rst` |
-| chip bench on RTL | all pass | 18 of 18 items pass | `runs/signoff_run_6.rst` |
-| coverage, lines and branches | 90% each | chip 99.86% and 99.54%, partition 100% and 100% | `runs/signoff_run_6.rst` |
-| mutants caught, chip | 26 of 30 and 14 of 20 | 26 of 30, 14 of 20 | `runs/signoff_run_6.rst` |
+| map cycles, 0.1 ms, four bands | at most 8,000 | 8,000 (drain 102 beside it) | sign-off bench, `runs/chip_eco_final_1.rst` |
+| chip bench on RTL | all pass | 18 of 18 items pass | `runs/chip_eco_final_1.rst` |
+| coverage, lines and branches | 90% each | chip 99.86% and 99.54%, partition 100% and 100% | `runs/chip_eco_final_1.rst`, `runs/band_eco_1.rst` |
+| mutants caught, chip | 26 of 30 and 14 of 20 | 26 of 30, 14 of 20 | `runs/chip_eco_final_1.rst` |
 | mutants caught, partition | 26 of 30 and 14 of 20 | 29 of 30, 16 of 20 | `runs/signoff_run_6.rst` |
-| partition sign-off | SIGNOFF PASS | whole run: SIGNOFF FAIL, setup -0.026 ns on one path and the bench's gate simulation miss (24 of 24 with the mended bench); after the ECO: SIGNOFF PASS, 30 checks | `runs/signoff_run_6.rst` (commit 611185d), `runs/band_eco_1.rst`, `runs/signoff.csv` |
-| chip sign-off, whole run | SIGNOFF PASS | no verdict: clocks fails (clock slew at typical), slack open under its pending rows with 14 core endpoints beyond them, drc not finished; 25 other checks pass, lvs among them | `runs/signoff_run_6.rst` (commit 611185d), `runs/signoff.csv` |
+| partition sign-off | SIGNOFF PASS | after the ECO: SIGNOFF PASS, 30 checks; whole run: SIGNOFF FAIL, setup -0.026 ns on one path and the bench's gate simulation miss (24 of 24 with the mended bench) | `runs/band_eco_1.rst`, `runs/signoff_run_6.rst` (commit 611185d), `runs/signoff.csv` |
+| chip sign-off | SIGNOFF PASS | after the ECO: SIGNOFF OPEN, 30 checks pass, slack open on the lane capture's 16 endpoints alone (R1); whole run: no verdict, clocks failed, slack open with 14 core endpoints beyond its rows, drc not finished | `runs/chip_eco_final_1.rst`, `runs/signoff_run_6.rst` (commit 611185d), `runs/signoff.csv` |
 | partition setup and hold, both modes, three corners | no violation | after the ECO: setup +0.194 ns (func, slow); hold +0.064 ns (fast); whole run: setup -0.026 ns | `runs/band_eco_1.rst` |
-| chip setup and hold, both modes | no violation | flat: core setup -0.329 ns on 18 endpoints (slow), core hold +0.068 ns (func) and +0.060 ns (shift) at fast; lane capture setup -0.993 ns and hold -0.461 ns on its 16 endpoints | `runs/signoff_run_6.rst`, `make phrae_ddm-timing` |
+| chip setup and hold, both modes | no violation | flat after the ECO: core setup +0.122 ns (slow), core hold +0.068 ns (func) and +0.060 ns (shift) at fast; lane capture setup -0.925 ns and hold -0.461 ns on its 16 endpoints; whole run: core setup -0.329 ns on 18 endpoints | `runs/chip_eco_final_1.rst`, `make phrae_ddm-timing` |
 | partition clock tree (0.3 ns of the chip's skew) | about 2 ns, at most 0.3 ns spread, SRAM pins counted | 1.920 ns mean, 0.180 ns spread, slow; SRAM pins at 1.938 and 1.941 ns | the partition's flow in `runs/signoff_run_1.rst` |
-| core_clk insertion, pad to any sink, flat with OCV | at most 5.9 ns | 4.306 ns | `runs/signoff_run_6.rst` |
-| core_clk skew, chip-wide, flat with OCV | at most 0.8 ns | 0.768 ns, after 0.054 ns of common trunk pessimism removed | `runs/signoff_run_6.rst` |
-| lane clock insertion | at most 3.5 ns | 1.916 and 1.822 ns | `runs/signoff_run_6.rst` |
-| per-lane skew, clock minus data | at most 0.4 ns at each corner | lane 0 0.465 ns at slow, a miss; lane 1 0.255 ns slow; 0.216 and 0.121 ns fast | `runs/signoff_run_6.rst` |
-| lane capture slack (design review R1) | no violation | design 3: setup -0.993 and -0.702 ns slow, hold -0.461 and -0.454 ns fast; data window needed 5.854 and 5.557 ns across both corners against 4.4 ns | `runs/signoff_run_6.rst`, `runs/lane_capture_3.rst` |
-| partition static IR drop | 1.5% | 0.105% | `runs/signoff_run_6.rst` |
-| static IR drop, both levels added | 3% a rail | not summed in this run; chip IR check passes | `make ir-sum` in `runs/signoff_run_6.rst` |
+| core_clk insertion, pad to any sink, flat with OCV | at most 5.9 ns | 4.306 ns | `runs/chip_eco_final_1.rst` |
+| core_clk skew, chip-wide, flat with OCV | at most 0.8 ns | 0.768 ns, after 0.054 ns of common trunk pessimism removed | `runs/chip_eco_final_1.rst` |
+| lane clock insertion | at most 3.5 ns | 1.916 and 1.822 ns | `runs/chip_eco_final_1.rst` |
+| per-lane skew, clock minus data | at most 0.4 ns at each corner | after the ECO: 0.383 and 0.206 ns slow, 0.183 and 0.118 ns fast; whole run: lane 0 0.465 ns at slow, a miss | `runs/chip_eco_final_1.rst`, `runs/signoff_run_6.rst` |
+| lane capture slack (design review R1) | no violation | design 3 after the ECO: setup -0.925 and -0.702 ns slow, hold -0.461 and -0.447 ns fast; data window needed 5.785 and 5.549 ns across both corners against 4.4 ns | `runs/chip_eco_final_1.rst`, `runs/lane_capture_3.rst` |
+| partition static IR drop | 1.5% | 0.105% | `runs/signoff_run_6.rst`, `runs/band_eco_1.rst` |
+| static IR drop, both levels added | 3% a rail | 1.132% VDD, 1.039% VSS (chip 1.027% and 0.964%) | `scripts/ir_sum.py` on both ECOs' reports, `runs/chip_eco_final_1.rst` |
 | partition drc and lvs | no violation | 0 and clean, before and after the ECO | `runs/signoff_run_6.rst`, `runs/band_eco_1.rst` |
-| chip drc and lvs | no violation | lvs clean, the partitions as black boxes; drc not finished | `runs/signoff_run_6.rst` |
-| partition utilization, cells over core less SRAMs | 52% at the final design | 51.7% on the final database | `make ddm_band-utilization` in `runs/signoff_run_6.rst` |
-| die area (goals at RTL freeze) | partition at most 1,800,000 um2, chip at most 19,000,000 um2 | partition 1,788,696 um2 (1092 x 1638 um); chip 18,841,968 um2 (5689 x 3312 um) | `runs/signoff_run_6.rst` |
+| chip drc and lvs | no violation | after the ECO: drc 0 (without the kit's extra rules) and lvs clean, the partitions as black boxes | `runs/chip_eco_final_1.rst` |
+| partition utilization, cells over core less SRAMs | 52% at the final design | 51.7% on the ECO's final database | `make ddm_band-utilization` in `runs/chip_eco_final_1.rst` |
+| die area (goals at RTL freeze) | partition at most 1,800,000 um2, chip at most 19,000,000 um2 | partition 1,788,696 um2 (1092 x 1638 um); chip 18,841,968 um2 (5689 x 3312 um), both kept by the ECOs | `runs/signoff_run_6.rst`, `runs/chip_eco_final_1.rst` |
 | partition instances | 17,000 first estimate, 29,000 corrected plan | 28,883 placed (`runs/band_sizing.rst`), 31,933 final at LAGS = 24 | `runs/signoff_run_1.rst` |
-| top instances | 15,000 first estimate, 38,000 corrected plan | 38,104 placed (`runs/chip_place_1.rst`), 51,497 final (cells less core and I/O fill; no decap) | `runs/signoff_run_6.rst` |
-| partition channels | at most 40 um, plain | 40 um, repeaters only | `make phrae_ddm-floorplan-check` in `runs/signoff_run_6.rst` |
-| scan shift through every chain | every chain returns its pattern | partition 2 of 2, chip 10 of 10 | `make scan-shift-band`, `make scan-shift-chip` in `runs/signoff_run_6.rst` |
+| top instances | 15,000 first estimate, 38,000 corrected plan | 38,104 placed (`runs/chip_place_1.rst`), 51,499 final after the ECO (cells less core and I/O fill; no decap) | `runs/chip_eco_final_1.rst` |
+| partition channels | at most 40 um, plain | 40 um, repeaters only | `make phrae_ddm-floorplan-check` in `runs/chip_eco_final_1.rst` |
+| scan shift through every chain | every chain returns its pattern | partition 2 of 2, chip 10 of 10, on both ECOs' databases | `make scan-shift-band`, `make scan-shift-chip` in `runs/chip_eco_final_1.rst` |
 | four-state control outputs after reset | never unknown | 68 checks pass | `make fourstate` in `runs/signoff_run_6.rst` |
-| power at the workload | none set | chip not read in this run (the power check passes), each partition 23.3 mW | `runs/signoff_run_6.rst` |
+| power at the workload | none set | chip 128.8 mW at typical on the workload, each partition counted at 23.3 mW | `runs/chip_eco_final_1.rst` |
 
 The lane capture stands in `signoff/pending` with its figures, under its
 own keys for flat timing and the lane report, so that any other miss of
 those checks fails them. The chip's sign-off command is run whole with
-`signoff run signoff/phrae_ddm.toml`; in the sixth whole run its checks
-but drc took 52 minutes, and drc had not ended after 70.
+`signoff run signoff/phrae_ddm.toml`, or on the ECO with
+`signoff/phrae_ddm_eco.toml`; on the ECO it took 85 minutes with `-j 6`,
+drc last (`runs/chip_eco_final_1.rst`).
 
 RTL freeze
 ----------
@@ -119,8 +123,17 @@ run laid out both levels (`runs/signoff_run_6.rst`). It differs from release
   for the response path, so two writes sent right after a host reset are both
   carried out (`reset_host` run).
 
-Release 1.1 is a whole run from an empty build folder, so no ECO or metal
-change script stands beside the flow.
+Release 1.1's layout is the sixth whole run with an ECO on each level,
+both scripted stages that run on the whole run's final databases and keep
+the RTL: `flow/ddm_band/eco_final.tcl` (`runs/band_eco_1.rst`) and
+`flow/phrae_ddm/eco_final.tcl` (`runs/chip_eco_final_1.rst`). Each ECO's
+sign-off checks the ECO against the whole run's final database with a
+`[frozen]` table: the partition's keeps ports, logic, clock tree,
+placement, pins and outline; the chip's keeps ports, logic, pins and
+outline, since it adds a clock buffer and legalizes the cells that it
+changed. `make release` runs the whole run and both ECOs with their
+sign-off. It has not been run as one command: the whole run and each ECO
+were run on their own, in the order that it gives.
 
 Known gaps in verification
 --------------------------
@@ -226,7 +239,12 @@ final utilization, the chip's channels, and the IR drop of both levels added
 per rail. At 611185d it started at 00:02 UTC and reached the chip's drc at about 04:00
 (`runs/signoff_run_6.rst`); it runs outside CI. `make ddm_band-eco` and
 `make ddm_band-eco-signoff` then run the partition's ECO on that run's final
-database and its sign-off (`runs/band_eco_1.rst`).
+database and its sign-off (`runs/band_eco_1.rst`). `make phrae_ddm-eco` runs
+the chip's ECO on the chip's final database with the partition after its
+ECO, to GDS in `build/phrae_ddm_eco/` (about 20 minutes with 8 threads), and
+`make phrae_ddm-eco-signoff` signs it off with `signoff/phrae_ddm_eco.toml`
+beside the project's own checks on its databases and the hand-off from both
+ECOs (`runs/chip_eco_final_1.rst`). `make release` runs all of them in turn.
 
 `make handoff` writes the views that chip integration takes into
 `build/handoff/`: GDS of the partition and of the chip (with pad ring, seal
@@ -266,7 +284,16 @@ antenna nets before and after that routing. The stage stops when nothing
 is left, when a timing pass gains nothing, or after six passes; after the
 sixth, one closing pass, where timing and antennas are met and a slew,
 capacitance or fanout miss is left, only sizes up the drivers at slew and
-capacitance misses. The connection
+capacitance misses. Where it stops on a pass that reads worse than an
+earlier one, it ends on the earlier pass's database: the one with the
+highest worst slack of setup, hold and shift hold among the passes with no
+antenna and no electrical miss. Each size-one buffer that `repair_design`
+puts in goes up to `sg13g2_buf_4` at once. Both came in after the sixth
+whole run (`runs/signoff_run_6.rst`). There, pass 6 read every endpoint
+met, `repair_design` put in a size-one fanout buffer, and the stage ended on
+pass 7 at -0.329 ns. Only the session that ends the stage on an earlier
+pass has been run, on that run's pass 6 database. No whole run has run the
+changed stage yet. The connection
 stage after it (`flow/phrae_ddm/connect.tcl`) compares each net's
 connections in the extraction with its pins in the database and routes any
 net with an open pin again; it fails if one remains.
