@@ -86,7 +86,7 @@ $(BAND_ECO_VIEWS_FILES) &: $(BAND_ECO_BUILD)/stamps/views
 
 PHRAE_DDM_ECO_INPUTS := $(PHRAE_DDM_ECO_START)/6_final.odb $(PHRAE_DDM_ECO_START)/6_final_slow.spef \
   $(PHRAE_DDM_ECO_START)/6_final_fast.spef $(PHRAE_DDM_SDC) \
-  $(addprefix $(PHRAE_DDM_FLOW)/,eco_final.tcl read.tcl wire_rc.tcl channels.tcl access.tcl connect.tcl finish.tcl extract.tcl report.tcl) \
+  $(addprefix $(PHRAE_DDM_FLOW)/,eco_final.tcl net_edits.tcl read.tcl wire_rc.tcl channels.tcl access.tcl connect.tcl finish.tcl extract.tcl report.tcl) \
   flow/ddm_band/extract.tcl
 $(PHRAE_DDM_ECO_BUILD)/stamps/eco: $(BAND_ECO_VIEWS_FILES) phrae_ddm-eco-force
 	$(call phrae_ddm_eco_stamp,$(PHRAE_DDM_ECO_INPUTS) $(BAND_ECO_VIEWS_FILES),$(PHRAE_DDM_ECO_SETTINGS))

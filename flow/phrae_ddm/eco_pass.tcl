@@ -73,31 +73,7 @@ set ::diode_cell sg13g2_antennanp
 set test_pins [get_ports {test_mode scan_en scan_in[*]}]
 set link_outputs [get_ports {host_tx_data[*]}]
 
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-      [$inst getLocation] [$inst getOrient]]
-  }
-  return [lsort $pins]
-}
-
-# nets whose pins changed since a snapshot of net_pins lose their detailed
-# wires; returns how many changed
-proc destroy_changed_wires {before} {
-  set changed 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} continue
-    incr changed
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  return $changed
-}
+source $::env(PHRAE_DDM_FLOW)/net_edits.tcl
 
 # A repair that OpenROAD refuses with EST-0104 (inconsistent parasitics
 # state) is run once more after the estimator has taken every net from
