@@ -214,6 +214,18 @@ commit on.
 
 The layout picture in the README is this run's final GDS.
 
+Reproduction
+------------
+
+At 8b64440, which moves two procedures of the script into
+``flow/phrae_ddm/net_edits.tcl`` and changes nothing else that the ECO
+runs, ``make phrae_ddm-eco`` in a fresh clone with the same start
+databases ran again (871 s for the ECO, with ``make check`` beside it) and
+wrote a ``6_final.def`` identical byte for byte to this run's, with the same
+timing report. The two final GDS files differ in about 50 million bytes
+of 402 million. The first differences lie in the structures' date records,
+and the rest was not traced or compared by shape.
+
 Not done
 --------
 
