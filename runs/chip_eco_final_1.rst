@@ -223,8 +223,13 @@ runs, ``make phrae_ddm-eco`` in a fresh clone with the same start
 databases ran again (871 s for the ECO, with ``make check`` beside it) and
 wrote a ``6_final.def`` identical byte for byte to this run's, with the same
 timing report. The two final GDS files differ in about 50 million bytes
-of 402 million. The first differences lie in the structures' date records,
-and the rest was not traced or compared by shape.
+of 402 million, starting with the structures' date records. A KLayout script
+compared them by shape. It was run once in this session and is not committed.
+Both files have 407 cells and 202,799,116 shapes flattened from the top cell,
+with the same count on every layer. A per-layer sum over the shapes'
+transformed bounding-box coordinates matches on every layer. This is a
+checksum, not an XOR, so a change that keeps the sums could pass it. The
+rest of the byte difference was not traced.
 
 Not done
 --------
