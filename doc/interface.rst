@@ -325,7 +325,7 @@ Responses
    * - 0xA
      - read data
      - as in the request
-     - the register values
+     - the register values, from consecutive addresses, wrapping from 0xFFFF to 0x0000
    * - 0xB
      - map data
      - band, and ``1 + 16 * LAGS``
@@ -448,7 +448,7 @@ Chip registers
    * - 0x0010 to 0x001F
      - ``COEF``
      - RW
-     - four 8-bit signed coefficients a word; byte ``j`` of word ``0x10 + w`` is ``h[4w + j]``
+     - four 8-bit signed coefficients a word; byte ``j`` of word ``0x10 + w`` is ``h[4w + j]``. Not shadowed. A write takes effect at once, and the block that the filter bank is computing then can use the old coefficients in some branches and the new ones in the others.
    * - 0x0100 + 0x10 b
      - band ``b`` block
      - see below
@@ -518,11 +518,12 @@ in the partition and reached through its configuration port.
 
 ``map_count`` counts the summations of the band that have completed in the
 banks since reset. ``unread`` is set when a summation completes and cleared
-when a map readout of the band has sent its last cell. ``overrun`` is set when
-a summation completes while ``unread`` is still set, so that a map was lost.
-A completion during a readout sets ``overrun``, and the end of that readout
-clears ``unread`` although the newer map has not been read. The status word's
-``map_count`` tells which map a readout sent.
+when a map readout of the band has sent its last cell, even if a newer map
+completed during that readout. ``overrun`` is set when a summation completes
+while ``unread`` is set. The map that was unread is then lost, unless a readout
+of it is running. The status word's ``map_count`` tells which map a readout
+sent. After a readout, a ``map_count`` above the status word's shows a newer
+map that has not been read.
 ``MAP_CYCLES`` is the figure that the throughput target counts.
 
 Summation control
