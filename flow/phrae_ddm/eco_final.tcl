@@ -189,12 +189,37 @@ dict for {name pins} $over {
   incr index
 }
 
-# Lane trims: one buffer out per pin at most.
+# Data arrival at slow from the data port at a flop's D pin: the latest
+# (max, the setup view's) or the earliest (min, the hold view's).
+proc data_arrival {pin_name {side min}} {
+  set end [lindex [find_timing_paths -to [get_pins $pin_name] -path_delay $side -corner slow] 0]
+  if {$end eq "" || ![$end is_check]} {
+    utl::error FLW 86 "no $side-delay check at $pin_name"
+  }
+  return [sta::time_sta_ui [[$end path] arrival]]
+}
+
+# Lane trims, one buffer out per lane at most. A lane's rising-edge flops
+# share one clock arrival, so the pin whose rising-edge data arrives last has
+# the lowest clock less data, the figure whose spread the lane skew limits.
+# Setup slack would rank the pins by the flops' setup times too. Both views
+# are read, and the one where the latest pin trails the next by most decides.
 foreach lane {0 1} {
-  set slacks [lane_rise_slacks $lane]
-  set order [lsort -real -indices $slacks]
-  set worst [lindex $order 0]
-  set gap [expr {[lindex $slacks [lindex $order 1]] - [lindex $slacks $worst]}]
+  set gap -1
+  foreach side {max min} {
+    set arrivals {}
+    foreach pin {0 1 2 3} {
+      lappend arrivals [data_arrival "u_front.u_lane$lane.u_capture.rise_sample\\\[$pin\\\]\$_DFF_P_/D" $side]
+    }
+    utl::report [format "chip eco: lane %d rising-edge data arrival at slow (%s) by pin %s ns" $lane $side \
+      [lmap value $arrivals {format %.3f $value}]]
+    set order [lsort -real -decreasing -indices $arrivals]
+    set side_gap [expr {[lindex $arrivals [lindex $order 0]] - [lindex $arrivals [lindex $order 1]]}]
+    if {$side_gap > $gap} {
+      set gap $side_gap
+      set worst [lindex $order 0]
+    }
+  }
   set prefix u_front.u_lane$lane.u_capture.pin${worst}_rise
   set trims 0
   while {1} {
@@ -227,13 +252,6 @@ foreach lane {0 1} {
 
 # Lane falling-edge branches: the earliest data arrival at slow at each
 # pin's two flops, from the data port.
-proc data_arrival {pin_name} {
-  set end [lindex [find_timing_paths -to [get_pins $pin_name] -path_delay min -corner slow] 0]
-  if {$end eq "" || ![$end is_check]} {
-    utl::error FLW 86 "no hold check at $pin_name"
-  }
-  return [sta::time_sta_ui [[$end path] arrival]]
-}
 set master_buf1 [[ord::get_db] findMaster sg13g2_buf_1]
 foreach lane {0 1} {
   set gaps {}
