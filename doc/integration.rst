@@ -266,7 +266,7 @@ The lane report (``make phrae_ddm-lane-report``, in
 ``build/phrae_ddm/timing/lane_report.rst``, and in the hand-off) gives, for
 each lane, the data window at the pads that the capture needs: the
 digitizer's 4.4 ns less the lane's worst setup and hold slack. On the final
-extraction of the chip ECO of release 1.1 (``runs/chip_eco_final_1.rst``):
+extraction of the chip ECO of release 1.1 (``runs/chip_eco_final_2.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -276,20 +276,20 @@ extraction of the chip ECO of release 1.1 (``runs/chip_eco_final_1.rst``):
      - Fast corner
      - Across both corners
    * - 0
-     - 2.460 ns (setup -0.925 ns, hold +2.865 ns)
+     - 2.459 ns (setup -0.924 ns, hold +2.865 ns)
      - 1.377 ns (setup +3.483 ns, hold -0.461 ns)
      - 5.785 ns
    * - 1
-     - 2.268 ns (setup -0.702 ns, hold +2.835 ns)
-     - 1.297 ns (setup +3.550 ns, hold -0.447 ns)
+     - 2.310 ns (setup -0.702 ns, hold +2.792 ns)
+     - 1.282 ns (setup +3.565 ns, hold -0.447 ns)
      - 5.549 ns
 
 Each corner alone fits in the 4.4 ns that the digitizer keeps stable, but no
 one chip meets both: the window that the capture needs over process and
-temperature is 5.5 to 5.8 ns: lane 0 needs its data stable 0.925 ns before
+temperature is 5.5 to 5.8 ns: lane 0 needs its data stable 0.924 ns before
 the digitizer's window starts and 0.461 ns after it ends, lane 1 0.702 and
 0.447 ns. With the digitizer as specified the capture misses (design review
-R1). Per-lane skew is 0.383 and 0.206 ns at slow and 0.183 and 0.118 ns at
+R1). Per-lane skew is 0.368 and 0.173 ns at slow and 0.183 and 0.098 ns at
 fast, within 0.4 ns.
 
 Host link
@@ -359,7 +359,7 @@ Release 1.1 is handed off from its ECOs: ``make phrae_ddm-eco-signoff``
 writes the same 21 views into ``build/phrae_ddm_eco/handoff/``, with the
 same table of sources, from the partition ECO's final database, views and
 GDS (``build/ddm_band_eco``) and the chip ECO's (``build/phrae_ddm_eco``),
-after the lane report of that layout (``runs/chip_eco_final_1.rst``).
+after the lane report of that layout (``runs/chip_eco_final_2.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -469,14 +469,15 @@ Known misses
 ------------
 
 Release 1.1 is the sixth whole run (``runs/signoff_run_6.rst``, commit
-611185d) with an ECO on each level: the partition's
+611185d), its chip repaired again from its routed database by the committed
+repair stage, with an ECO on each level: the partition's
 (``runs/band_eco_1.rst``, SIGNOFF PASS) and the chip's, which carries it
-(``runs/chip_eco_final_1.rst``, SIGNOFF OPEN). The hand-off views come from
+(``runs/chip_eco_final_2.rst``, SIGNOFF OPEN). The hand-off views come from
 that layout. The chip's one open item is the lane capture, which stands in
 ``signoff/pending``, under ``flat_timing_lane_capture`` and
 ``lane_report_capture`` for the project's own checks. Any other miss of
-flat timing or of the lane report fails its target, as the whole run's core
-clock miss and lane 0's skew did before the ECO.
+flat timing or of the lane report fails its target, as the sixth whole
+run's core clock miss and lane 0's skew did before the ECO.
 
 .. list-table::
    :header-rows: 1
@@ -486,13 +487,13 @@ clock miss and lane 0's skew did before the ECO.
      - Limit
      - Run
    * - lane capture slack (design review R1)
-     - setup -0.925 and -0.702 ns at slow, hold -0.461 and -0.447 ns at fast
+     - setup -0.924 and -0.702 ns at slow, hold -0.461 and -0.447 ns at fast
        for lanes 0 and 1 (lane report); a data window of 5.785 and 5.549 ns
        is needed
      - no violation; 4.4 ns window
-     - ``runs/chip_eco_final_1.rst``
+     - ``runs/chip_eco_final_2.rst``
 
-The chip-wide core clock skew passes at 0.768 ns against 0.8 ns. It failed
+The chip-wide core clock skew passes at 0.779 ns against 0.8 ns. It failed
 on the fourth whole run at 0.883 ns, when a net that the repair stage
 routed beside the 1.7 mm clock net into bank 1's clock gate moved that
 bank's tree 0.19 ns later (``runs/chip_eco_8.rst``). The repair stage

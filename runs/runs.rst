@@ -526,3 +526,25 @@ area without macros.
      - 0 (drc, without the extra rules)
      - 51,499 cells less core and I/O fill (no decap)
      - chip_eco_final_1.rst
+   * - chip_eco_final_2 (repair stage)
+     - phrae_ddm
+     - e23568a's ``make phrae_ddm-gds`` from signoff_run_6's ``5_2_route.odb``, only the repair stage's stamp changed
+     - repair stage to GDS: 21 size-one buffers sized, pass 6 read +0.140 ns with nothing left to repair; flat core setup missed only on the partition's own drain path (4 endpoints, -0.026 ns), lane 0 skew 0.438 ns at slow
+     - -0.924 (lane capture); -0.026 core flat (partition before its ECO)
+     - -0.104 core flat
+     - -0.461 (lane capture); +0.068 core, shift +0.058
+     - none in the repair stage
+     - not run
+     - 51,459 cells less core and I/O fill (no decap)
+     - chip_eco_final_2.rst
+   * - chip_eco_final_2 (ECO)
+     - phrae_ddm
+     - bd4c726's ``make phrae_ddm-eco`` on that final database, with band_eco_1's partition
+     - a clock buffer at 5 flops, a trim buffer out of each lane's pin 0 and two falling-edge buffers in; ``signoff/phrae_ddm_eco.toml`` SIGNOFF OPEN, slack open on the lane capture alone, 30 checks pass with drc, lvs and ``[frozen]``; own checks pass but the pending lane capture (lane 0 skew 0.368 ns)
+     - -0.924 (lane capture); +0.140 core flat
+     - -11.52 (lane capture)
+     - -0.461 (lane capture); +0.068 core, shift +0.059
+     - none in the ECO
+     - 0 (drc, without the extra rules)
+     - 51,460 cells less core and I/O fill (no decap)
+     - chip_eco_final_2.rst

@@ -46,16 +46,16 @@ phrae_ddm,timed_endpoints,31887
 phrae_ddm,wire_length_um,6.11745e+06
 phrae_ddm-eco,bench_drain_cycles,102
 phrae_ddm-eco,bench_map_cycles,8000
-phrae_ddm-eco,cell_area_um2,978615
+phrae_ddm-eco,cell_area_um2,978363
 phrae_ddm-eco,core_area_um2,1.3029e+07
 phrae_ddm-eco,die_area_um2,1.8842e+07
 phrae_ddm-eco,excepted_endpoints,693
 phrae_ddm-eco,exceptions,21
-phrae_ddm-eco,hold_slack_ns,-0.460693
+phrae_ddm-eco,hold_slack_ns,-0.460561
 phrae_ddm-eco,max_delays_ns,9.708
 phrae_ddm-eco,period_ns,9.708
-phrae_ddm-eco,power_mw,128.782
-phrae_ddm-eco,setup_slack_ns,-0.924627
+phrae_ddm-eco,power_mw,128.768
+phrae_ddm-eco,setup_slack_ns,-0.924295
 phrae_ddm-eco,synth_cells,41965
 phrae_ddm-eco,timed_endpoints,32654
-phrae_ddm-eco,wire_length_um,6.04871e+06
+phrae_ddm-eco,wire_length_um,6.0501e+06

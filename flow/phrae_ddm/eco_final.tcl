@@ -16,12 +16,14 @@
 #   them. Sign-off's bar is 150 ps at the typical corner, and the five pins
 #   that failed it in the sixth whole run, at 172 ps, sat 700 to 840 um from
 #   their leaf buffer, a sg13g2_buf_16 that no size change helps;
-# - lane trims: in each lane, a pin whose rising-edge capture flop has the
-#   worst setup slack, by more than the trim step below the next pin, loses
-#   its last trim buffer (flow/lane_capture/design_2.tcl, trim_lane). The
-#   lane stage sets trims on wires estimated from placement, and in the
-#   sixth whole run lane 0's pin 0 took two, which the extraction read as
-#   0.07 to 0.18 ns too late against the other pins;
+# - lane trims: in each lane, a pin whose rising-edge data arrives last at
+#   slow, by more than the trim step after the next pin in the setup or the
+#   hold view, loses its last trim buffer (flow/lane_capture/design_2.tcl,
+#   trim_lane). The lane stage sets trims on wires estimated from placement,
+#   and in the sixth whole run lane 0's pin 0 took two, which the extraction
+#   read as 0.07 to 0.18 ns too late against the other pins. Setup slack
+#   ranks pins by their flops' setup times too, and missed that pin once
+#   (runs/chip_eco_final_2.rst);
 # - lane falling-edge branches: a pin whose falling-edge flop's data comes
 #   after its rising-edge flop's by more than the trim step less than at
 #   every other pin of its lane gets a sg13g2_buf_1 ahead of the

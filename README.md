@@ -13,7 +13,7 @@ link.
 
 ![Chip after routing](doc/images/phrae_ddm_routed.png)
 
-The routed chip of release 1.1 after its ECO (`runs/chip_eco_final_1.rst`):
+The routed chip of release 1.1 after its ECO (`runs/chip_eco_final_2.rst`):
 four partitions in a row, map banks north and south of them, the lane
 capture and filter bank along the west pads, the link along the east pads
 and the pad ring around.
@@ -22,44 +22,49 @@ Status
 ------
 
 Release 1.1 is one layout: the sixth whole `make signoff` from an empty
-build folder (`runs/signoff_run_6.rst`, RTL commit 611185d), then an ECO on
-each level's final database, each signed off with its own configuration.
-The figures below come from that layout unless a row names another run.
+build folder (`runs/signoff_run_6.rst`, RTL commit 611185d), whose routed
+chip the committed repair stage repaired again (`runs/chip_eco_final_2.rst`),
+then an ECO on each level's final database, each signed off with its own
+configuration. The figures below come from that layout unless a row names
+another run.
 
 - The partition ECO (`make ddm_band-eco`, `runs/band_eco_1.rst`) put in
   three buffers on the one drain path that the whole run left 0.026 ns short:
   SIGNOFF PASS with `signoff/ddm_band_eco.toml`, 30 checks, setup +0.194 ns,
   hold +0.064 ns, die 1,788,696 um2 against the goal of 1,800,000.
-- The chip ECO (`make phrae_ddm-eco`, `runs/chip_eco_final_1.rst`) carries
-  that partition. It sized 14 size-one buffers on the register block's paths
-  up, which takes flat core setup from -0.329 ns to +0.122 ns. It put a
-  buffer at five bank 3 flops whose clock slew missed at the typical corner,
-  and it took one trim buffer out of lane 0's pin 0 and put a buffer ahead
-  of each lane's pin 0 falling-edge flop, which takes lane 0's skew from
-  0.465 to 0.383 ns. Its sign-off with `signoff/phrae_ddm_eco.toml` is
+- The repair stage, which now ends on its best pass and sizes the size-one
+  buffers of `repair_design` up, left the chip's own core endpoints met:
+  +0.140 ns at slow on its last extraction, where the sixth whole run had
+  ended at -0.329 ns.
+- The chip ECO (`make phrae_ddm-eco`, `runs/chip_eco_final_2.rst`) carries
+  the partition ECO and sizes nothing. It puts a buffer at five bank 3 flops
+  whose clock slew missed at the typical corner, takes one trim buffer out
+  of each lane's pin 0, whose data arrived last, and puts a buffer ahead of
+  each lane's pin 0 falling-edge flop, which takes lane 0's skew from 0.438
+  to 0.368 ns. Its sign-off with `signoff/phrae_ddm_eco.toml` is
   SIGNOFF OPEN: 30 checks pass, drc and lvs among them, and `[frozen]`
   finds no change of ports, logic, pins or outline; the slack items are open
   on the lane capture alone.
 
 The one item that keeps the chip from SIGNOFF PASS is the lane capture
-(design review R1): setup -0.925 ns and hold -0.461 ns on its 16 endpoints,
+(design review R1): setup -0.924 ns and hold -0.461 ns on its 16 endpoints,
 flat and in sign-off's slack items. It stands in `signoff/pending` with its
 figures; the two slack rows allow its 16 endpoints and no more. Flat timing
 judges every other endpoint on its own key and passes.
 
 The project's own checks on that layout (`make phrae_ddm-eco-signoff`):
-- flat timing: core setup +0.122 ns at slow and hold +0.068 ns (func) and
-  +0.060 ns (shift) at fast, with the partitions flat; 24 of 24 verdicts
+- flat timing: core setup +0.140 ns at slow and hold +0.068 ns (func) and
+  +0.059 ns (shift) at fast, with the partitions flat; 24 of 24 verdicts
   pass, the lane capture's pending;
-- chip-wide core clock skew: 0.768 ns against 0.8 ns (insertion 4.306 ns);
-- per-lane skew: 0.383 and 0.206 ns at slow, 0.183 and 0.118 ns at fast,
+- chip-wide core clock skew: 0.779 ns against 0.8 ns (insertion 4.315 ns);
+- per-lane skew: 0.368 and 0.173 ns at slow, 0.183 and 0.098 ns at fast,
   against 0.4 ns;
 - the channels hold only repeaters, and the partition's utilization is 51.7%;
 - scan shift through every chain of both levels; the four-state check ran in
   the whole run, on the same RTL;
 - the hand-off, 21 views with the lane report, from both ECOs' databases;
 - the sum of IR drop of both levels: 1.132% on VDD and 1.039% on VSS
-  against 3%, run by hand after the target (`runs/chip_eco_final_1.rst`).
+  against 3% (`runs/chip_eco_final_2.rst`).
 
 The chip's sign-off leaves out the kit's extra DRC rules, as a release run
 over 10,000 cells does (`signoff/phrae_ddm.toml` gives the reason). The
@@ -69,40 +74,40 @@ extracted parasitics.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| map cycles, 0.1 ms, four bands | at most 8,000 | 8,000 (drain 102 beside it) | sign-off bench, `runs/chip_eco_final_1.rst` |
-| chip bench on RTL | all pass | 18 of 18 items pass | `runs/chip_eco_final_1.rst` |
-| coverage, lines and branches | 90% each | chip 99.86% and 99.54%, partition 100% and 100% | `runs/chip_eco_final_1.rst`, `runs/band_eco_1.rst` |
-| mutants caught, chip | 26 of 30 and 14 of 20 | 26 of 30, 14 of 20 | `runs/chip_eco_final_1.rst` |
+| map cycles, 0.1 ms, four bands | at most 8,000 | 8,000 (drain 102 beside it) | sign-off bench, `runs/chip_eco_final_2.rst` |
+| chip bench on RTL | all pass | 18 of 18 items pass | `runs/chip_eco_final_2.rst` |
+| coverage, lines and branches | 90% each | chip 99.86% and 99.54%, partition 100% and 100% | `runs/chip_eco_final_2.rst`, `runs/band_eco_1.rst` |
+| mutants caught, chip | 26 of 30 and 14 of 20 | 26 of 30, 14 of 20 | `runs/chip_eco_final_2.rst` |
 | mutants caught, partition | 26 of 30 and 14 of 20 | 29 of 30, 16 of 20 | `runs/signoff_run_6.rst` |
 | partition sign-off | SIGNOFF PASS | after the ECO: SIGNOFF PASS, 30 checks; whole run: SIGNOFF FAIL, setup -0.026 ns on one path and the bench's gate simulation miss (24 of 24 with the mended bench) | `runs/band_eco_1.rst`, `runs/signoff_run_6.rst` (commit 611185d), `runs/signoff.csv` |
-| chip sign-off | SIGNOFF PASS | after the ECO: SIGNOFF OPEN, 30 checks pass, slack open on the lane capture's 16 endpoints alone (R1); whole run: no verdict, clocks failed, slack open with 14 core endpoints beyond its rows, drc not finished | `runs/chip_eco_final_1.rst`, `runs/signoff_run_6.rst` (commit 611185d), `runs/signoff.csv` |
+| chip sign-off | SIGNOFF PASS | after the ECO: SIGNOFF OPEN, 30 checks pass, slack open on the lane capture's 16 endpoints alone (R1); whole run: no verdict, clocks failed, slack open with 14 core endpoints beyond its rows, drc not finished | `runs/chip_eco_final_2.rst`, `runs/signoff_run_6.rst` (commit 611185d), `runs/signoff.csv` |
 | partition setup and hold, both modes, three corners | no violation | after the ECO: setup +0.194 ns (func, slow); hold +0.064 ns (fast); whole run: setup -0.026 ns | `runs/band_eco_1.rst` |
-| chip setup and hold, both modes | no violation | flat after the ECO: core setup +0.122 ns (slow), core hold +0.068 ns (func) and +0.060 ns (shift) at fast; lane capture setup -0.925 ns and hold -0.461 ns on its 16 endpoints; whole run: core setup -0.329 ns on 18 endpoints | `runs/chip_eco_final_1.rst`, `make phrae_ddm-timing` |
+| chip setup and hold, both modes | no violation | flat after the ECO: core setup +0.140 ns (slow), core hold +0.068 ns (func) and +0.059 ns (shift) at fast; lane capture setup -0.924 ns and hold -0.461 ns on its 16 endpoints; before the ECO, with the partition before its ECO: core setup -0.026 ns on the partition's own drain path alone; sixth whole run before the repair stage changed: -0.329 ns on 18 endpoints | `runs/chip_eco_final_2.rst`, `runs/signoff_run_6.rst`, `make phrae_ddm-timing` |
 | partition clock tree (0.3 ns of the chip's skew) | about 2 ns, at most 0.3 ns spread, SRAM pins counted | 1.920 ns mean, 0.180 ns spread, slow; SRAM pins at 1.938 and 1.941 ns | the partition's flow in `runs/signoff_run_1.rst` |
-| core_clk insertion, pad to any sink, flat with OCV | at most 5.9 ns | 4.306 ns | `runs/chip_eco_final_1.rst` |
-| core_clk skew, chip-wide, flat with OCV | at most 0.8 ns | 0.768 ns, after 0.054 ns of common trunk pessimism removed | `runs/chip_eco_final_1.rst` |
-| lane clock insertion | at most 3.5 ns | 1.916 and 1.822 ns | `runs/chip_eco_final_1.rst` |
-| per-lane skew, clock minus data | at most 0.4 ns at each corner | after the ECO: 0.383 and 0.206 ns slow, 0.183 and 0.118 ns fast; whole run: lane 0 0.465 ns at slow, a miss | `runs/chip_eco_final_1.rst`, `runs/signoff_run_6.rst` |
-| lane capture slack (design review R1) | no violation | design 3 after the ECO: setup -0.925 and -0.702 ns slow, hold -0.461 and -0.447 ns fast; data window needed 5.785 and 5.549 ns across both corners against 4.4 ns | `runs/chip_eco_final_1.rst`, `runs/lane_capture_3.rst` |
+| core_clk insertion, pad to any sink, flat with OCV | at most 5.9 ns | 4.315 ns | `runs/chip_eco_final_2.rst` |
+| core_clk skew, chip-wide, flat with OCV | at most 0.8 ns | 0.779 ns, after 0.054 ns of common trunk pessimism removed | `runs/chip_eco_final_2.rst` |
+| lane clock insertion | at most 3.5 ns | 1.916 and 1.822 ns | `runs/chip_eco_final_2.rst` |
+| per-lane skew, clock minus data | at most 0.4 ns at each corner | after the ECO: 0.368 and 0.173 ns slow, 0.183 and 0.098 ns fast; before it: lane 0 0.438 ns at slow, a miss (0.465 ns on the sixth whole run) | `runs/chip_eco_final_2.rst`, `runs/signoff_run_6.rst` |
+| lane capture slack (design review R1) | no violation | design 3 after the ECO: setup -0.924 and -0.702 ns slow, hold -0.461 and -0.447 ns fast; data window needed 5.785 and 5.549 ns across both corners against 4.4 ns | `runs/chip_eco_final_2.rst`, `runs/lane_capture_3.rst` |
 | partition static IR drop | 1.5% | 0.105% | `runs/signoff_run_6.rst`, `runs/band_eco_1.rst` |
-| static IR drop, both levels added | 3% a rail | 1.132% VDD, 1.039% VSS (chip 1.027% and 0.964%) | `scripts/ir_sum.py` on both ECOs' reports, `runs/chip_eco_final_1.rst` |
+| static IR drop, both levels added | 3% a rail | 1.132% VDD, 1.039% VSS (chip 1.027% and 0.964%) | `scripts/ir_sum.py` on both ECOs' reports, `runs/chip_eco_final_2.rst` |
 | partition drc and lvs | no violation | 0 and clean, before and after the ECO | `runs/signoff_run_6.rst`, `runs/band_eco_1.rst` |
-| chip drc and lvs | no violation | after the ECO: drc 0 (without the kit's extra rules) and lvs clean, the partitions as black boxes | `runs/chip_eco_final_1.rst` |
-| partition utilization, cells over core less SRAMs | 52% at the final design | 51.7% on the ECO's final database | `make ddm_band-utilization` in `runs/chip_eco_final_1.rst` |
-| die area (goals at RTL freeze) | partition at most 1,800,000 um2, chip at most 19,000,000 um2 | partition 1,788,696 um2 (1092 x 1638 um); chip 18,841,968 um2 (5689 x 3312 um), both kept by the ECOs | `runs/signoff_run_6.rst`, `runs/chip_eco_final_1.rst` |
+| chip drc and lvs | no violation | after the ECO: drc 0 (without the kit's extra rules) and lvs clean, the partitions as black boxes | `runs/chip_eco_final_2.rst` |
+| partition utilization, cells over core less SRAMs | 52% at the final design | 51.7% on the ECO's final database | `make ddm_band-utilization` in `runs/chip_eco_final_2.rst` |
+| die area (goals at RTL freeze) | partition at most 1,800,000 um2, chip at most 19,000,000 um2 | partition 1,788,696 um2 (1092 x 1638 um); chip 18,841,968 um2 (5689 x 3312 um), both kept by the ECOs | `runs/signoff_run_6.rst`, `runs/chip_eco_final_2.rst` |
 | partition instances | 17,000 first estimate, 29,000 corrected plan | 28,883 placed (`runs/band_sizing.rst`), 31,933 final at LAGS = 24 | `runs/signoff_run_1.rst` |
-| top instances | 15,000 first estimate, 38,000 corrected plan | 38,104 placed (`runs/chip_place_1.rst`), 51,499 final after the ECO (cells less core and I/O fill; no decap) | `runs/chip_eco_final_1.rst` |
-| partition channels | at most 40 um, plain | 40 um, repeaters only | `make phrae_ddm-floorplan-check` in `runs/chip_eco_final_1.rst` |
-| scan shift through every chain | every chain returns its pattern | partition 2 of 2, chip 10 of 10, on both ECOs' databases | `make scan-shift-band`, `make scan-shift-chip` in `runs/chip_eco_final_1.rst` |
+| top instances | 15,000 first estimate, 38,000 corrected plan | 38,104 placed (`runs/chip_place_1.rst`), 51,460 final after the ECO (cells less core and I/O fill; no decap) | `runs/chip_eco_final_2.rst` |
+| partition channels | at most 40 um, plain | 40 um, repeaters only | `make phrae_ddm-floorplan-check` in `runs/chip_eco_final_2.rst` |
+| scan shift through every chain | every chain returns its pattern | partition 2 of 2, chip 10 of 10, on both ECOs' databases | `make scan-shift-band`, `make scan-shift-chip` in `runs/chip_eco_final_2.rst` |
 | four-state control outputs after reset | never unknown | 68 checks pass | `make fourstate` in `runs/signoff_run_6.rst` |
-| power at the workload | none set | chip 128.8 mW at typical on the workload, each partition counted at 23.3 mW | `runs/chip_eco_final_1.rst` |
+| power at the workload | none set | chip 128.8 mW at typical on the workload, each partition counted at 23.3 mW | `runs/chip_eco_final_2.rst` |
 
 The lane capture stands in `signoff/pending` with its figures, under its
 own keys for flat timing and the lane report, so that any other miss of
 those checks fails them. The chip's sign-off command is run whole with
 `signoff run signoff/phrae_ddm.toml`, or on the ECO with
 `signoff/phrae_ddm_eco.toml`; on the ECO it took 85 minutes with `-j 6`,
-drc last (`runs/chip_eco_final_1.rst`).
+drc last (`runs/chip_eco_final_2.rst`).
 
 RTL freeze
 ----------
@@ -123,17 +128,21 @@ run laid out both levels (`runs/signoff_run_6.rst`). It differs from release
   for the response path, so two writes sent right after a host reset are both
   carried out (`reset_host` run).
 
-Release 1.1's layout is the sixth whole run with an ECO on each level,
-both scripted stages that run on the whole run's final databases and keep
-the RTL: `flow/ddm_band/eco_final.tcl` (`runs/band_eco_1.rst`) and
-`flow/phrae_ddm/eco_final.tcl` (`runs/chip_eco_final_1.rst`). Each ECO's
+Release 1.1's layout is the sixth whole run, its chip repaired again by
+the committed repair stage from its routed database, with an ECO on each
+level: scripted stages that run on the final databases and keep the RTL,
+`flow/ddm_band/eco_final.tcl` (`runs/band_eco_1.rst`) and
+`flow/phrae_ddm/eco_final.tcl` (`runs/chip_eco_final_2.rst`). Each ECO's
 sign-off checks the ECO against the whole run's final database with a
 `[frozen]` table: the partition's keeps ports, logic, clock tree,
 placement, pins and outline; the chip's keeps ports, logic, pins and
 outline, since it adds a clock buffer and legalizes the cells that it
 changed. `make release` runs the whole run and both ECOs with their
-sign-off. It has not been run as one command: the whole run and each ECO
-were run on their own, in the order that it gives.
+sign-off. It has not been run as one command: the whole run, the chip's
+repair stage and the stages after it, and each ECO were run on their own,
+in the order that it gives. The content stamps let the repair stage start
+from the whole run's routed database, since no input of an earlier stage
+had changed (`runs/chip_eco_final_2.rst`).
 
 Known gaps in verification
 --------------------------
@@ -244,7 +253,7 @@ the chip's ECO on the chip's final database with the partition after its
 ECO, to GDS in `build/phrae_ddm_eco/` (about 20 minutes with 8 threads), and
 `make phrae_ddm-eco-signoff` signs it off with `signoff/phrae_ddm_eco.toml`
 beside the project's own checks on its databases and the hand-off from both
-ECOs (`runs/chip_eco_final_1.rst`). `make release` runs all of them in turn.
+ECOs (`runs/chip_eco_final_2.rst`). `make release` runs all of them in turn.
 
 `make handoff` writes the views that chip integration takes into
 `build/handoff/`: GDS of the partition and of the chip (with pad ring, seal
@@ -291,9 +300,9 @@ antenna and no electrical miss. Each size-one buffer that `repair_design`
 puts in goes up to `sg13g2_buf_4` at once. Both came in after the sixth
 whole run (`runs/signoff_run_6.rst`). There, pass 6 read every endpoint
 met, `repair_design` put in a size-one fanout buffer, and the stage ended on
-pass 7 at -0.329 ns. Only the session that ends the stage on an earlier
-pass has been run, on that run's pass 6 database. No whole run has run the
-changed stage yet. The connection
+pass 7 at -0.329 ns. Run again from that run's routed database, the stage
+sized 21 such buffers, pass 6 read +0.140 ns with nothing left to repair,
+and the stage ended there (`runs/chip_eco_final_2.rst`). The connection
 stage after it (`flow/phrae_ddm/connect.tcl`) compares each net's
 connections in the extraction with its pins in the database and routes any
 net with an open pin again; it fails if one remains.
