@@ -19,6 +19,21 @@ foreach port [get_ports -quiet {adc_data0[*] adc_data1[*]}] {
   }
 }
 
+# Endpoints inside a partition, in every clock, are judged under a key of
+# their own: the partition's own paths, which its sign-off judges as well,
+# and the paths into it from the top. A miss there cannot then hide one at
+# the top's endpoints, nor the other way round. flat_read.tcl names the
+# partition instances.
+set band_prefixes [lmap band $bands {string cat $band /}]
+proc in_band {pin} {
+  foreach prefix $::band_prefixes {
+    if {[string first $prefix $pin] == 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set checks [dict get {slow {max setup min hold} typ {max setup min hold} fast {min hold}} $corner]
 set clocks [lsort [lmap clock [all_clocks] {get_full_name $clock}]]
 set report [open $reports/flat_${mode}_$corner.txt w]
@@ -39,6 +54,8 @@ foreach {side check} $checks {
       set group $clock
       if {[dict exists $capture $pin] && [dict exists $groups "$clock capture"]} {
         set group "$clock capture"
+      } elseif {[in_band $pin]} {
+        set group "$clock partitions"
       }
       dict lappend groups $group $slack
       if {![dict exists $judged $pin] || $slack < [dict get $judged $pin]} {
@@ -49,7 +66,13 @@ foreach {side check} $checks {
       if {[llength $slacks] == 0} {
         stop "$check $group: no timed endpoint in $stamp"
       }
-      set key [expr {[string match "* capture" $group] ? "flat_timing_lane_capture" : "flat_timing"}]
+      if {[string match "* capture" $group]} {
+        set key flat_timing_lane_capture
+      } elseif {[string match "* partitions" $group]} {
+        set key flat_timing_partition
+      } else {
+        set key flat_timing
+      }
       set worst [tcl::mathfunc::min {*}$slacks]
       lappend groups_worst $worst
       set total 0.0

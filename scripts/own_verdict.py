@@ -10,7 +10,10 @@ class Unreadable(Exception):
     pass
 
 
-def read_pending(path, keys):
+def read_pending(path, keys, layout):
+    """Rows of the given keys that apply to the layout: a row KEY applies to
+    every layout, a row LAYOUT/KEY to that layout alone; rows of other
+    layouts are left to their own runs."""
     try:
         with open(path) as source:
             lines = source.read().splitlines()
@@ -23,8 +26,12 @@ def read_pending(path, keys):
         fields = line.split(None, 1)
         if len(fields) < 2:
             raise Unreadable(f"{path}:{number}: row without a reason: {line}")
-        if fields[0] in keys:
-            rows[fields[0]] = fields[1].strip()
+        scope, _, key = fields[0].rpartition("/")
+        if key not in keys or scope not in ("", layout):
+            continue
+        if key in rows:
+            raise Unreadable(f"{path}:{number}: a second row for {key} on {layout}: {line}")
+        rows[key] = fields[1].strip()
     return rows
 
 
@@ -59,6 +66,8 @@ def main():
     parser = argparse.ArgumentParser(description="Status of the project's own checks against the pending list")
     parser.add_argument("--pending", required=True, help="signoff/pending")
     parser.add_argument("--keys", required=True, help="comma-separated keys that the logs judge")
+    parser.add_argument("--layout", required=True,
+                        help="the layout that the logs judge, as sign-off names it (phrae_ddm, phrae_ddm-eco)")
     parser.add_argument("--name", default="own checks", help="what the logs are, for the last line")
     parser.add_argument("logs", nargs="+", help="session logs holding the verdict lines")
     arguments = parser.parse_args()
@@ -66,9 +75,12 @@ def main():
     if not keys or any(not re.fullmatch(r"[a-z][a-z0-9_]*", key) for key in keys):
         print(f"FAIL  {arguments.name}: keys not understood: {arguments.keys}")
         return 2
+    if not re.fullmatch(r"[a-z][a-z0-9_-]*", arguments.layout):
+        print(f"FAIL  {arguments.name}: layout not understood: {arguments.layout}")
+        return 2
 
     try:
-        pending = read_pending(arguments.pending, keys)
+        pending = read_pending(arguments.pending, keys, arguments.layout)
     except Unreadable as error:
         print(f"FAIL  {arguments.name}: {error}")
         return 2
@@ -92,7 +104,7 @@ def main():
             print(f"FAIL  {key}: {misses} of {total} verdicts fail, and the key is not pending")
             failed = True
         elif key in pending:
-            print(f"FAIL  {key}: all {total} verdicts pass, so its row in {arguments.pending} must go")
+            print(f"FAIL  {key}: all {total} verdicts pass on {arguments.layout}, so its row in {arguments.pending} must go")
             failed = True
         else:
             print(f"pass  {key}: all {total} verdicts pass")

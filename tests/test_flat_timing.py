@@ -12,7 +12,7 @@ import pytest
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 CASES = ROOT / "tests" / "cases" / "flat_timing"
-KEYS = "flat_timing,flat_timing_lane_capture"
+KEYS = "flat_timing,flat_timing_lane_capture,flat_timing_partition"
 
 
 @pytest.fixture(scope="module")
@@ -24,7 +24,7 @@ def sessions(tmp_path_factory):
     shutil.copy(ROOT / "scripts" / "flat_timing.tcl", scripts)
     shutil.copy(CASES / "flat_read.tcl", scripts)
     logs = {}
-    for case in ("met", "capture_miss", "core_miss", "outside_miss"):
+    for case in ("met", "capture_miss", "core_miss", "outside_miss", "partition_miss"):
         environment = dict(os.environ, TIMING_MODE="func", TIMING_CORNER="slow",
                            TIMING_REPORTS=str(scripts / case), TIMING_SDC=str(CASES / f"{case}.sdc"),
                            TIMING_CHIP_NETLIST=str(CASES / "phrae_ddm.v"))
@@ -36,9 +36,11 @@ def sessions(tmp_path_factory):
     return logs
 
 
-def verdict(log):
+# phrae_ddm-eco is the released layout, where only the lane capture is
+# pending; phrae_ddm is the whole run before the ECOs, whose partitions miss
+def verdict(log, layout="phrae_ddm-eco"):
     return subprocess.run([sys.executable, str(ROOT / "scripts" / "own_verdict.py"), "--pending",
-                           str(ROOT / "signoff" / "pending"), "--keys", KEYS, str(log)],
+                           str(ROOT / "signoff" / "pending"), "--keys", KEYS, "--layout", layout, str(log)],
                           capture_output=True, text=True)
 
 
@@ -49,10 +51,13 @@ def keyed(log):
 def test_every_verdict_states_its_key(sessions):
     for log in sessions.values():
         lines = keyed(log)
-        assert len(lines) == 8
-        assert all(re.match(r"(pass|FAIL)  flat_timing(_lane_capture)?: flat func slow ", line) for line in lines)
+        assert len(lines) == 10
+        assert all(re.match(r"(pass|FAIL)  flat_timing(_lane_capture|_partition)?: flat func slow ", line)
+                   for line in lines)
         capture = [line for line in lines if " capture: " in line]
         assert len(capture) == 2 and all("flat_timing_lane_capture: " in line for line in capture)
+        partitions = [line for line in lines if " core_clk partitions: " in line]
+        assert len(partitions) == 2 and all("flat_timing_partition: " in line for line in partitions)
 
 
 def test_capture_miss_alone_is_open(sessions):
@@ -79,3 +84,27 @@ def test_met_capture_leaves_its_pending_row_standing_alone(sessions):
     result = verdict(sessions["met"])
     assert result.returncode == 1
     assert "FAIL  flat_timing_lane_capture: all 2 verdicts pass" in result.stdout
+
+
+def test_partition_miss_is_open_on_the_whole_run_alone(sessions):
+    text = sessions["partition_miss"].read_text()
+    assert "FAIL  flat_timing_partition: flat func slow setup core_clk partitions: WNS -0.098 ns" in text
+    assert "pass  flat_timing: flat func slow setup core_clk: WNS 0.150 ns" in text
+    result = verdict(sessions["partition_miss"], layout="phrae_ddm")
+    assert result.returncode == 0, result.stdout
+    assert result.stdout.splitlines()[-1] == "own checks OPEN"
+    result = verdict(sessions["partition_miss"])
+    assert result.returncode == 1
+    assert "FAIL  flat_timing_partition: 1 of 2 verdicts fail, and the key is not pending" in result.stdout
+
+
+def test_core_clock_miss_fails_on_the_whole_run(sessions):
+    result = verdict(sessions["core_miss"], layout="phrae_ddm")
+    assert result.returncode == 1
+    assert "FAIL  flat_timing: 1 of 6 verdicts fail, and the key is not pending" in result.stdout
+
+
+def test_whole_run_row_must_go_when_the_partitions_meet(sessions):
+    result = verdict(sessions["capture_miss"], layout="phrae_ddm")
+    assert result.returncode == 1
+    assert "FAIL  flat_timing_partition: all 2 verdicts pass on phrae_ddm, so its row in" in result.stdout

@@ -11,9 +11,9 @@ FLAT_KEYS = "flat_timing,flat_timing_lane_capture"
 LANE_KEYS = "lane_report,lane_report_capture"
 
 
-def run(keys, *logs, pending=CASES / "pending"):
+def run(keys, *logs, pending=CASES / "pending", layout="phrae_ddm-eco"):
     return subprocess.run([sys.executable, str(SCRIPT), "--pending", str(pending), "--keys", keys,
-                           *(str(CASES / log) for log in logs)], capture_output=True, text=True)
+                           "--layout", layout, *(str(CASES / log) for log in logs)], capture_output=True, text=True)
 
 
 def lines(result):
@@ -44,7 +44,7 @@ def test_core_clock_miss_fails_beside_a_clean_session():
 def test_pending_row_with_nothing_failing_fails():
     result = run(FLAT_KEYS, "flat_met.log")
     assert result.returncode == 1
-    assert "FAIL  flat_timing_lane_capture: all 2 verdicts pass, so its row in" in result.stdout
+    assert "FAIL  flat_timing_lane_capture: all 2 verdicts pass on phrae_ddm-eco, so its row in" in result.stdout
     assert "pass  flat_timing: all 6 verdicts pass" in lines(result)
 
 
@@ -57,7 +57,7 @@ def test_key_without_verdict_fails():
 def test_pending_row_under_which_everything_passes_fails():
     result = run(LANE_KEYS, "lane_slow.log", "lane_report.log", pending=CASES / "pending_lane_met")
     assert result.returncode == 1
-    assert "FAIL  lane_report: all 5 verdicts pass, so its row in" in result.stdout
+    assert "FAIL  lane_report: all 5 verdicts pass on phrae_ddm-eco, so its row in" in result.stdout
 
 
 def test_unparsed_verdict_fails():
@@ -113,3 +113,36 @@ def test_project_pending_list_agrees():
     assert run(FLAT_KEYS, "flat_core_miss.log", pending=pending).returncode == 1
     assert run(LANE_KEYS, "lane_slow.log", "lane_report.log", pending=pending).returncode == 0
     assert run(LANE_KEYS, "lane_slow.log", "lane_skew_miss.log", pending=pending).returncode == 1
+    # the whole run before the ECOs: its lane skew row stands only while the skew misses
+    assert run(LANE_KEYS, "lane_slow.log", "lane_skew_miss.log", pending=pending, layout="phrae_ddm").returncode == 0
+    assert run(LANE_KEYS, "lane_slow.log", "lane_report.log", pending=pending, layout="phrae_ddm").returncode == 1
+    assert run(FLAT_KEYS, "flat_core_miss.log", pending=pending, layout="phrae_ddm").returncode == 1
+
+
+def test_layout_row_applies_to_its_layout_alone():
+    scoped = CASES / "pending_layout"
+    result = run(FLAT_KEYS, "flat_core_miss.log", pending=scoped, layout="phrae_ddm")
+    assert result.returncode == 0, result.stdout
+    assert lines(result)[-2].startswith("open  flat_timing_lane_capture: ")
+    assert any(line.startswith("open  flat_timing: 1 of 6 verdicts fail, pending: whole run") for line in lines(result))
+    result = run(FLAT_KEYS, "flat_core_miss.log", pending=scoped, layout="phrae_ddm-eco")
+    assert result.returncode == 1
+    assert "FAIL  flat_timing: 1 of 6 verdicts fail, and the key is not pending" in lines(result)
+    result = run(FLAT_KEYS, "flat_open.log", pending=scoped, layout="phrae_ddm-eco")
+    assert result.returncode == 0, result.stdout
+    assert "pass  flat_timing: all 6 verdicts pass" in lines(result)
+    result = run(FLAT_KEYS, "flat_open.log", pending=scoped, layout="phrae_ddm")
+    assert result.returncode == 1
+    assert "FAIL  flat_timing: all 6 verdicts pass on phrae_ddm, so its row in" in result.stdout
+
+
+def test_second_row_for_a_key_fails():
+    result = run(FLAT_KEYS, "flat_core_miss.log", pending=CASES / "pending_layout_twice", layout="phrae_ddm")
+    assert result.returncode == 2
+    assert "a second row for flat_timing on phrae_ddm" in result.stdout
+
+
+def test_layout_name_not_understood_fails():
+    result = run(FLAT_KEYS, "flat_open.log", layout="phrae ddm")
+    assert result.returncode == 2
+    assert "layout not understood" in result.stdout

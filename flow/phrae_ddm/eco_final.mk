@@ -28,7 +28,7 @@ PHRAE_DDM_ECO_ENV := PHRAE_DDM_BUILD=$(PHRAE_DDM_ECO_BUILD) PHRAE_DDM_FLOW=$(PHR
 # The chip's GDS rules and own scripts, run on the ECO's folders. Every input
 # that they would otherwise rebuild from the whole run's flow is taken as it
 # is (-o).
-PHRAE_DDM_ECO_MAKE = $(MAKE) --no-print-directory PHRAE_DDM_BUILD=$(PHRAE_DDM_ECO_BUILD) \
+PHRAE_DDM_ECO_MAKE = $(MAKE) --no-print-directory PHRAE_DDM_BUILD=$(PHRAE_DDM_ECO_BUILD) PHRAE_DDM_LAYOUT=phrae_ddm-eco \
   PHRAE_DDM_VIEWS=$(BAND_ECO_VIEWS) PHRAE_DDM_BAND_RESULTS=$(BAND_ECO_RESULTS) \
   PHRAE_DDM_BAND_GDS=$(BAND_ECO_RESULTS)/6_final.gds BAND_RESULTS=$(BAND_ECO_RESULTS) BAND_VIEWS=$(BAND_ECO_VIEWS) \
   SIMS_BUILD=$(PHRAE_DDM_ECO_BUILD)/sims BAND_ODB=$(BAND_ECO_RESULTS)/6_final.odb \

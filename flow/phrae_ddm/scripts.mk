@@ -50,7 +50,11 @@ PHRAE_DDM_TIMING_RUN = run() { \
 # Each own check's verdicts against signoff/pending: a failing key that is not
 # pending fails the target, and so does a pending key under which nothing
 # fails, a verdict line without a known key, or a log with no verdict.
-PHRAE_DDM_OWN_VERDICT = $(or $(PYTHON),python3) scripts/own_verdict.py --pending signoff/pending
+# PHRAE_DDM_LAYOUT names the layout as sign-off does, for its own rows
+# (LAYOUT/KEY) in the pending list: phrae_ddm for the whole run, and
+# phrae_ddm-eco in the chip ECO's sign-off (flow/phrae_ddm/eco_final.mk).
+PHRAE_DDM_LAYOUT ?= phrae_ddm
+PHRAE_DDM_OWN_VERDICT = $(or $(PYTHON),python3) scripts/own_verdict.py --pending signoff/pending --layout $(PHRAE_DDM_LAYOUT)
 PHRAE_DDM_FLAT_LOGS := $(foreach mode,func shift,$(foreach corner,slow fast,$(PHRAE_DDM_TIMING)/logs/flat_$(mode)_$(corner).log))
 PHRAE_DDM_LANE_LOGS := $(foreach corner,slow fast,$(PHRAE_DDM_TIMING)/logs/lane_$(corner).log) \
   $(PHRAE_DDM_TIMING)/logs/lane_report.log
@@ -75,7 +79,7 @@ phrae_ddm-flat-timing: $(PHRAE_DDM_TIMING_NETLISTS)
 	    run flat_$${mode}_$$corner scripts/flat_timing.tcl || failed=1; \
 	  done; \
 	done; \
-	$(PHRAE_DDM_OWN_VERDICT) --keys flat_timing,flat_timing_lane_capture --name "flat timing" \
+	$(PHRAE_DDM_OWN_VERDICT) --keys flat_timing,flat_timing_lane_capture,flat_timing_partition --name "flat timing" \
 	  $(PHRAE_DDM_FLAT_LOGS) || failed=1; \
 	exit $$failed
 

@@ -18,3 +18,4 @@ link_design phrae_ddm
 read_sdc $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
 set stamp "$mode $corner, stub netlist"
+set bands [lsort [lmap cell [get_cells -quiet * -filter "ref_name == ddm_band"] {get_full_name $cell}]]
