@@ -477,7 +477,13 @@ that layout. The chip's one open item is the lane capture, which stands in
 ``signoff/pending``, under ``flat_timing_lane_capture`` and
 ``lane_report_capture`` for the project's own checks. Any other miss of
 flat timing or of the lane report fails its target, as the sixth whole
-run's core clock miss and lane 0's skew did before the ECO.
+run's core clock miss and lane 0's skew did before the ECO. The whole run
+before the ECOs (``make signoff``, ``runs/signoff_run_7.rst``) has rows of
+its own besides, under its names (``ddm_band``, ``phrae_ddm`` and
+``phrae_ddm/flat_timing_partition``): the partition's drain path at -0.026
+ns and the clock slew at typical on 7 bank flop clock pins at 238.57 ps.
+They do not stand for the release's layout, whose sign-offs are named
+``ddm_band-eco`` and ``phrae_ddm-eco``.
 
 .. list-table::
    :header-rows: 1

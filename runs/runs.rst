@@ -548,3 +548,25 @@ area without macros.
      - 0 (drc, without the extra rules)
      - 51,460 cells less core and I/O fill (no decap)
      - chip_eco_final_2.rst
+   * - signoff_run_7 (partition)
+     - ddm_band
+     - the inputs of 08e231e, recorded at e2957a6's pending list
+     - whole ``make signoff`` from an empty build folder: SIGNOFF OPEN, slack open on one drain path under the whole run's row, every figure as signoff_run_6's
+     - -0.026
+     - -0.026
+     - +0.064
+     - not read
+     - 0 (drc)
+     - 32,117 cells less fill
+     - signoff_run_7.rst
+   * - signoff_run_7 (chip)
+     - phrae_ddm
+     - the inputs of 08e231e, recorded at e2957a6's pending list
+     - whole ``make signoff`` from an empty build folder: SIGNOFF OPEN, slack open on the lane capture alone, clocks on 7 flop pins at 238.57 ps at typical, levels on the partition's OPEN, all pending; drc and lvs pass; own checks open on the lane capture and the partitions' flat path, the lane report failed on a row that its skew (0.231 ns) no longer needed and passes without it
+     - -0.897 (lane capture); +0.076 top core flat, -0.026 partitions flat
+     - -11.94 (lane capture)
+     - -0.445 (lane capture); +0.065 core, shift +0.065
+     - not read
+     - 0 (drc, without the extra rules)
+     - 51,235 cells less core and I/O fill (no decap)
+     - signoff_run_7.rst

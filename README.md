@@ -46,16 +46,33 @@ another run.
   finds no change of ports, logic, pins or outline; the slack items are open
   on the lane capture alone.
 
-The one item that keeps the chip from SIGNOFF PASS is the lane capture
+`make signoff` alone builds and signs off the whole run, before the ECOs.
+From a clean checkout (`runs/signoff_run_7.rst`) both levels end
+SIGNOFF OPEN, each miss on a pending row with its figure: the partition's
+drain path (setup -0.026 ns at slow, one endpoint), the chip's clock slew at
+the typical corner (7 bank flop clock pins, 238.57 ps against 150 ps), in
+flat timing the partitions' endpoints on that drain path, and the lane
+capture as in the release. The rows of the drain path and of the clock
+slew name the whole run (`ddm_band:`, `phrae_ddm:` and
+`phrae_ddm/flat_timing_partition` for the project's own check), so they do
+not stand for the ECOs' sign-offs (`ddm_band-eco`, `phrae_ddm-eco`). That run's chip is not
+the release's layout: with the same inputs up to detailed routing it came
+out otherwise (lane 0 skew 0.231 ns, other slots' flops over the slew bar),
+and the cause was not found. At this commit `make ddm_band-eco` stops at
+once (its rule hands OpenROAD its content stamp as the input database), so
+`make release` cannot build the ECOs from a clean checkout.
+
+The one item that keeps the release's chip from SIGNOFF PASS is the lane capture
 (design review R1): setup -0.924 ns and hold -0.461 ns on its 16 endpoints,
 flat and in sign-off's slack items. It stands in `signoff/pending` with its
 figures; the two slack rows allow its 16 endpoints and no more. Flat timing
-judges every other endpoint on its own key and passes.
+judges every other endpoint on its own keys and passes.
 
 The project's own checks on that layout (`make phrae_ddm-eco-signoff`):
 - flat timing: core setup +0.140 ns at slow and hold +0.068 ns (func) and
   +0.059 ns (shift) at fast, with the partitions flat; 24 of 24 verdicts
-  pass, the lane capture's pending;
+  pass, the lane capture's pending (a run judged before the partitions'
+  endpoints had a key of their own);
 - chip-wide core clock skew: 0.779 ns against 0.8 ns (insertion 4.315 ns);
 - per-lane skew: 0.368 and 0.173 ns at slow, 0.183 and 0.098 ns at fast,
   against 0.4 ns;
@@ -79,8 +96,8 @@ extracted parasitics.
 | coverage, lines and branches | 90% each | chip 99.86% and 99.54%, partition 100% and 100% | `runs/chip_eco_final_2.rst`, `runs/band_eco_1.rst` |
 | mutants caught, chip | 26 of 30 and 14 of 20 | 26 of 30, 14 of 20 | `runs/chip_eco_final_2.rst` |
 | mutants caught, partition | 26 of 30 and 14 of 20 | 29 of 30, 16 of 20 | `runs/signoff_run_6.rst` |
-| partition sign-off | SIGNOFF PASS | after the ECO: SIGNOFF PASS, 30 checks; whole run: SIGNOFF FAIL, setup -0.026 ns on one path and the bench's gate simulation miss (24 of 24 with the mended bench) | `runs/band_eco_1.rst`, `runs/signoff_run_6.rst` (commit 611185d), `runs/signoff.csv` |
-| chip sign-off | SIGNOFF PASS | after the ECO: SIGNOFF OPEN, 30 checks pass, slack open on the lane capture's 16 endpoints alone (R1); whole run: no verdict, clocks failed, slack open with 14 core endpoints beyond its rows, drc not finished | `runs/chip_eco_final_2.rst`, `runs/signoff_run_6.rst` (commit 611185d), `runs/signoff.csv` |
+| partition sign-off | SIGNOFF PASS | after the ECO: SIGNOFF PASS, 30 checks; whole run: SIGNOFF OPEN, setup -0.026 ns on one path, pending | `runs/band_eco_1.rst`, `runs/signoff_run_7.rst`, `runs/signoff.csv` |
+| chip sign-off | SIGNOFF PASS | after the ECO: SIGNOFF OPEN, 30 checks pass, slack open on the lane capture's 16 endpoints alone (R1); whole run: SIGNOFF OPEN, slack open on the lane capture alone and clock slew at typical on 7 flop pins (238.57 ps), both pending; drc and lvs pass | `runs/chip_eco_final_2.rst`, `runs/signoff_run_7.rst`, `runs/signoff.csv` |
 | partition setup and hold, both modes, three corners | no violation | after the ECO: setup +0.194 ns (func, slow); hold +0.064 ns (fast); whole run: setup -0.026 ns | `runs/band_eco_1.rst` |
 | chip setup and hold, both modes | no violation | flat after the ECO: core setup +0.140 ns (slow), core hold +0.068 ns (func) and +0.059 ns (shift) at fast; lane capture setup -0.924 ns and hold -0.461 ns on its 16 endpoints; before the ECO, with the partition before its ECO: core setup -0.026 ns on the partition's own drain path alone; sixth whole run before the repair stage changed: -0.329 ns on 18 endpoints | `runs/chip_eco_final_2.rst`, `runs/signoff_run_6.rst`, `make phrae_ddm-timing` |
 | partition clock tree (0.3 ns of the chip's skew) | about 2 ns, at most 0.3 ns spread, SRAM pins counted | 1.920 ns mean, 0.180 ns spread, slow; SRAM pins at 1.938 and 1.941 ns | the partition's flow in `runs/signoff_run_1.rst` |
@@ -104,7 +121,10 @@ extracted parasitics.
 
 The lane capture stands in `signoff/pending` with its figures, under its
 own keys for flat timing and the lane report, so that any other miss of
-those checks fails them. The chip's sign-off command is run whole with
+those checks fails them. Flat timing judges the endpoints inside the
+partitions under a key of their own as well (`flat_timing_partition`), and
+a row of the project's own checks applies to every layout (`KEY`) or to the
+one that it names (`LAYOUT/KEY`, as sign-off names the layout). The chip's sign-off command is run whole with
 `signoff run signoff/phrae_ddm.toml`, or on the ECO with
 `signoff/phrae_ddm_eco.toml`; on the ECO it took 85 minutes with `-j 6`,
 drc last (`runs/chip_eco_final_2.rst`).
@@ -142,7 +162,12 @@ sign-off. It has not been run as one command: the whole run, the chip's
 repair stage and the stages after it, and each ECO were run on their own,
 in the order that it gives. The content stamps let the repair stage start
 from the whole run's routed database, since no input of an earlier stage
-had changed (`runs/chip_eco_final_2.rst`).
+had changed (`runs/chip_eco_final_2.rst`). The partition ECO's result comes
+from a run made before its rule took a content stamp. At this commit that
+rule passes the stamp file as the ECO's input database
+(`STAGE_INPUT=$(abspath $<)` in `flow/ddm_band/eco_final.mk`), so
+`make ddm_band-eco` stops at once, and with it `make phrae_ddm-eco` and
+`make release` (`runs/signoff_run_7.rst`).
 
 Known gaps in verification
 --------------------------
@@ -245,10 +270,11 @@ checks are: the four-state check, the scan shift through every chain of both
 levels, flat timing across the hierarchy with the core clock's insertion and
 skew and the lane report (`flow/phrae_ddm/scripts.mk`), the partition's
 final utilization, the chip's channels, and the IR drop of both levels added
-per rail. At 611185d it started at 00:02 UTC and reached the chip's drc at about 04:00
-(`runs/signoff_run_6.rst`); it runs outside CI. `make ddm_band-eco` and
+per rail. From a clean checkout it reached the chip's GDS in 2 h 39 min
+and ended with both levels SIGNOFF OPEN after 3 h 35 min (`runs/signoff_run_7.rst`); it runs outside CI. `make ddm_band-eco` and
 `make ddm_band-eco-signoff` then run the partition's ECO on that run's final
-database and its sign-off (`runs/band_eco_1.rst`). `make phrae_ddm-eco` runs
+database and its sign-off (`runs/band_eco_1.rst`); at this commit the ECO
+stops at once, as the Status section says. `make phrae_ddm-eco` runs
 the chip's ECO on the chip's final database with the partition after its
 ECO, to GDS in `build/phrae_ddm_eco/` (about 20 minutes with 8 threads), and
 `make phrae_ddm-eco-signoff` signs it off with `signoff/phrae_ddm_eco.toml`
