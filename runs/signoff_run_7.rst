@@ -219,5 +219,9 @@ Still open
   is not an OpenDB Database". Since ``make phrae_ddm-eco`` needs the
   partition ECO's views, ``make release`` cannot build the ECOs from a clean
   checkout. Seen at 19:42 in this run's clone; not mended here.
-- Why the chip differs from the sixth whole run's.
+- Why the chip differs from the sixth whole run's. A whole run that comes
+  out as the sixth did would fail the lane report on lane 0's skew (0.438
+  ns on its routed database with this repair stage, ``chip_eco_final_2.rst``),
+  for which no row stands now, and would miss the clock slew on other pins
+  under the same items.
 - The lane capture (design review R1).

@@ -58,7 +58,10 @@ slew name the whole run (`ddm_band:`, `phrae_ddm:` and
 not stand for the ECOs' sign-offs (`ddm_band-eco`, `phrae_ddm-eco`). That run's chip is not
 the release's layout: with the same inputs up to detailed routing it came
 out otherwise (lane 0 skew 0.231 ns, other slots' flops over the slew bar),
-and the cause was not found. At this commit `make ddm_band-eco` stops at
+and the cause was not found. A whole run that comes out as the sixth did
+would fail the lane report, which has no row for the whole run: the sixth
+whole run's routed chip, repaired by the same stage, read lane 0's skew at
+0.438 ns against 0.4 ns (`runs/chip_eco_final_2.rst`). At this commit `make ddm_band-eco` stops at
 once (its rule hands OpenROAD its content stamp as the input database), so
 `make release` cannot build the ECOs from a clean checkout.
 
