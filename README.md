@@ -259,7 +259,7 @@ stops on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply), the early sign-off run on the placed
 partition and on the synthesized chip, the floorplan and scan check, and the
 scan shift through the placed partition's chains. `.ci/run` in a fresh clone
-with an empty HOME took 15 minutes at commit 48b1847.
+with an empty HOME took 10 minutes at commit fc34f31.
 
     make signoff
 
