@@ -28,7 +28,7 @@ $(BAND_ECO_RESULTS)/6_final.odb: build/ddm_band_eco.stamp
 	mkdir -p $(BAND_ECO_RESULTS)
 	cp $(BAND_RESULTS)/1_2_yosys.v $(BAND_RESULTS)/1_2_yosys.sdc $(BAND_RESULTS)/mem.json $(BAND_ECO_RESULTS)/ 2>/dev/null || true
 	env $(BAND_ECO_SETTINGS) $(BAND_ECO_ORFS) run RUN_SCRIPT=$(abspath flow/ddm_band/eco_final.tcl) \
-	  RUN_LOG_NAME_STEM=6_eco STAGE_INPUT=$(abspath $<) STAGE_OUTPUT=$(abspath $@)
+	  RUN_LOG_NAME_STEM=6_eco STAGE_INPUT=$(abspath $(BAND_RESULTS)/6_final.odb) STAGE_OUTPUT=$(abspath $@)
 	test -s $@
 
 $(BAND_ECO_RESULTS)/6_final.gds: $(BAND_ECO_RESULTS)/6_final.odb
