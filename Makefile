@@ -81,7 +81,8 @@ bench-band-unit:
 early-chip-synth: phrae_ddm-synth
 	signoff run signoff/phrae_ddm.toml --early build/phrae_ddm/1_synth.v
 
-check: model-test bench-bank-pipeline bench-band-unit bench-band bench-chip fourstate ddm_band-place ddm_band-early ddm_band-floorplan-check scan-shift-band early-chip-synth
+check: model-test bench-bank-pipeline bench-band-unit bench-band bench-chip fourstate ddm_band-place ddm_band-early ddm_band-floorplan-check scan-shift-band early-chip-synth \
+  phrae_ddm-floorplan-repeat
 
 # the partition's utilization on its final database, the chip's channels, and
 # the IR drop of both levels added per rail

@@ -141,15 +141,20 @@ proc pads_of {pattern} {
   return $pads
 }
 
+# The loads of a cell's outputs, once each, in the order of their names. A
+# handle spells the object's memory address, which moves with the process's
+# environment, so an order of handles would place the lane capture groups
+# differently from one shell to the next.
 proc loads_of {inst} {
-  set loads {}
+  set block [ord::get_db_block]
+  set names {}
   foreach iterm [$inst getITerms] {
     if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} continue
     foreach load [[$iterm getNet] getITerms] {
-      if {[$load getIoType] eq "INPUT"} { lappend loads [$load getInst] }
+      if {[$load getIoType] eq "INPUT"} { lappend names [[$load getInst] getName] }
     }
   }
-  return [lsort -unique $loads]
+  return [lmap name [lsort -unique $names] {$block findInst $name}]
 }
 
 # cells from a pad up to and including the first registers

@@ -175,3 +175,26 @@ $(PHRAE_DDM_BUILD)/phrae_ddm.png: $(PHRAE_DDM_BUILD)/3_place.odb $(PHRAE_DDM_FLO
 # constraints and taps on the placed chip, both modes
 phrae_ddm-early: $(PHRAE_DDM_BUILD)/3_place.odb
 	signoff run signoff/phrae_ddm.toml --early $<
+
+# The floorplan stage twice on the same input, in two folders whose names have
+# the same length, the second under one more environment variable and another
+# threshold for the allocator's mapped blocks, which move the session's heap:
+# the two databases must be equal byte for byte. An order taken from database
+# handles, which spell memory addresses, fails it.
+PHRAE_DDM_REPEAT := build/phrae_ddm_repeat
+define phrae_ddm_repeat_run
+	$(PHRAE_DDM_ENV) PHRAE_DDM_BUILD=$(PHRAE_DDM_REPEAT)/$(1) $(2) openroad -exit -no_init -no_splash \
+	  -threads $(PHRAE_DDM_THREADS) $(PHRAE_DDM_FLOW)/floorplan.tcl > $(PHRAE_DDM_REPEAT)/$(1)/floorplan.log 2>&1 \
+	  || { tail -20 $(PHRAE_DDM_REPEAT)/$(1)/floorplan.log; echo "phrae_ddm-floorplan-repeat: run $(1) failed"; exit 1; }
+endef
+.PHONY: phrae_ddm-floorplan-repeat
+phrae_ddm-floorplan-repeat: $(PHRAE_DDM_BUILD)/1_synth.v $(PHRAE_DDM_BAND_VIEWS)
+	@for run in 1 2; do rm -rf $(PHRAE_DDM_REPEAT)/$$run; mkdir -p $(PHRAE_DDM_REPEAT)/$$run/reports; \
+	  cp $(PHRAE_DDM_BUILD)/1_synth.v $(PHRAE_DDM_REPEAT)/$$run/; done
+	$(call phrae_ddm_repeat_run,1,)
+	$(call phrae_ddm_repeat_run,2,PHRAE_DDM_REPEAT_SECOND=1 GLIBC_TUNABLES=glibc.malloc.mmap_threshold=4096)
+	@if cmp $(PHRAE_DDM_REPEAT)/1/2_1_floorplan.odb $(PHRAE_DDM_REPEAT)/2/2_1_floorplan.odb; then \
+	  echo "phrae_ddm-floorplan-repeat: PASS, the two floorplan databases are equal"; \
+	else \
+	  echo "phrae_ddm-floorplan-repeat: FAIL, the two floorplan databases differ"; exit 1; \
+	fi
