@@ -228,7 +228,7 @@ Repository
 | `rtl/` | SystemVerilog: `common/` wrappers, `band/` the partition, `front/` lane capture and filter bank, `link/` host link, `top/` the chip |
 | `model/` | bit-exact Python model and the generator of `tests/cases/` |
 | `tb/` | self-checking chip testbench (`phrae_ddm_tb`), the bank-level testbench (`bank_tb`) and the unit benches of the partition (`band_tb`) and the lane counters (`counters_tb`) |
-| `tests/` | model unit tests and the generated cases |
+| `tests/` | model unit tests, the generated cases, and tests of the project's own scripts and of the layout rules' input databases |
 | `constraints/` | SDC for each level and mode (`func`, `shift`) |
 | `flow/` | ORFS synthesis settings and the own Tcl stages of each level |
 | `signoff/` | sign-off configurations and the pending list; `*.limits.toml` are the specification's locked limits |
@@ -257,9 +257,11 @@ counter unit benches (`make bench-band-unit`),
 four-state check after reset, the partition flow through placement (which
 stops on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply), the early sign-off run on the placed
-partition and on the synthesized chip, the floorplan and scan check, and the
-scan shift through the placed partition's chains. `.ci/run` in a fresh clone
-with an empty HOME took 10 minutes at commit fc34f31.
+partition and on the synthesized chip, the floorplan and scan check, the
+scan shift through the placed partition's chains, and the chip's floorplan
+stage run twice on one input under two heap layouts, whose databases must be
+equal byte for byte (`make phrae_ddm-floorplan-repeat`). `.ci/run` in a fresh clone
+with an empty HOME took 15 minutes at commit a52f78f, beside a layout run on the same machine.
 
     make signoff
 
@@ -276,8 +278,7 @@ final utilization, the chip's channels, and the IR drop of both levels added
 per rail. From a clean checkout it reached the chip's GDS in 2 h 39 min
 and ended with both levels SIGNOFF OPEN after 3 h 35 min (`runs/signoff_run_7.rst`); it runs outside CI. `make ddm_band-eco` and
 `make ddm_band-eco-signoff` then run the partition's ECO on that run's final
-database and its sign-off (`runs/band_eco_1.rst`); at this commit the ECO
-stops at once, as the Status section says. `make phrae_ddm-eco` runs
+database and its sign-off (`runs/band_eco_1.rst`). `make phrae_ddm-eco` runs
 the chip's ECO on the chip's final database with the partition after its
 ECO, to GDS in `build/phrae_ddm_eco/` (about 20 minutes with 8 threads), and
 `make phrae_ddm-eco-signoff` signs it off with `signoff/phrae_ddm_eco.toml`
