@@ -477,13 +477,23 @@ that layout. The chip's one open item is the lane capture, which stands in
 ``signoff/pending``, under ``flat_timing_lane_capture`` and
 ``lane_report_capture`` for the project's own checks. Any other miss of
 flat timing or of the lane report fails its target, as the sixth whole
-run's core clock miss and lane 0's skew did before the ECO. The whole run
-before the ECOs (``make signoff``, ``runs/signoff_run_7.rst``) has rows of
-its own besides, under its names (``ddm_band``, ``phrae_ddm`` and
-``phrae_ddm/flat_timing_partition``): the partition's drain path at -0.026
-ns and the clock slew at typical on 7 bank flop clock pins at 238.57 ps.
-They do not stand for the release's layout, whose sign-offs are named
-``ddm_band-eco`` and ``phrae_ddm-eco``.
+run's core clock miss and lane 0's skew did before the ECO.
+
+A clean checkout no longer builds release 1.1's layout: since a52f78f the
+chip's floorplan stage packs the lane capture groups in an order of cell
+names, where it had followed memory addresses, and one commit builds one
+chip. That chip, the eighth whole run (``runs/signoff_run_8.rst``), misses
+before its ECOs on rows of its own, under its names (``ddm_band``,
+``phrae_ddm``, and ``phrae_ddm/`` for the project's own checks): one drc
+marker (M2.b, a 5 nm Metal2 jog on net ``_12503_``, which the chip ECO
+keeps and no rule mends yet), the partition's drain path at -0.026 ns, the
+clock slew at typical on 4 filter
+bank flop clock pins at 313.92 ps, lane 0's skew at 0.427 ns at slow, and
+in flat timing the partitions' drain path. After its ECOs the partition
+signs off (SIGNOFF PASS), and the chip's own checks, clock slew (108.46
+ps) and slack meet every target but the lane capture; the chip ECO's whole
+sign-off has not run. These rows do not stand for the ECOs' sign-offs,
+which are named ``ddm_band-eco`` and ``phrae_ddm-eco``.
 
 .. list-table::
    :header-rows: 1

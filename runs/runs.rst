@@ -570,3 +570,47 @@ area without macros.
      - 0 (drc, without the extra rules)
      - 51,235 cells less core and I/O fill (no decap)
      - signoff_run_7.rst
+   * - signoff_run_8 (partition)
+     - ddm_band
+     - a52f78f
+     - ``make release`` from an empty build folder, whole run: SIGNOFF OPEN, slack open on the drain path under the whole run's row, every figure as before; a second clean run gave the same placement, routing, netlist, extraction and views
+     - -0.026
+     - -0.026
+     - +0.064
+     - not read
+     - 0 (drc)
+     - as signoff_run_7
+     - signoff_run_8.rst
+   * - signoff_run_8 (partition ECO)
+     - ddm_band
+     - a52f78f
+     - ``make ddm_band-eco`` and its sign-off on that run: the same three buffers as band_eco_1, SIGNOFF PASS, 31 checks
+     - +0.194
+     - 0
+     - +0.064
+     - none in the ECO
+     - 0 (drc)
+     - three cells more
+     - signoff_run_8.rst
+   * - signoff_run_8 (chip)
+     - phrae_ddm
+     - a52f78f
+     - ``make release`` from an empty build folder, whole run: SIGNOFF FAIL on one M2.b drc marker (net _12503_), open on the lane capture, clock slew at typical on 4 flop pins (313.92 ps) and the partition's level; lvs passes; own checks open on the lane capture, the partitions' flat path and lane 0's skew (0.427 ns); a second clean run gave byte-equal databases up to detailed routing
+     - -0.941 (lane capture); +0.072 core flat, -0.026 partitions flat
+     - -11.73 (lane capture)
+     - -0.470 (lane capture); +0.053 core, shift +0.053
+     - not read
+     - 1 (drc M2.b, without the extra rules)
+     - 51,021 cells less core and I/O fill (no decap)
+     - signoff_run_8.rst
+   * - signoff_run_8 (chip ECO)
+     - phrae_ddm
+     - a52f78f
+     - ``make phrae_ddm-eco`` on that run with its partition ECO: own checks pass but the pending lane capture (core skew 0.754 ns, lane 0 skew 0.349 ns); sign-off's slack (lane capture alone), clocks (108.46 ps) and frozen run alone; whole sign-off not run
+     - -0.924 (lane capture); +0.072 core flat
+     - -11.81 (lane capture)
+     - -0.464 (lane capture); +0.053 core, shift +0.053
+     - not read
+     - not run
+     - 51,031 cells less core and I/O fill (no decap)
+     - signoff_run_8.rst

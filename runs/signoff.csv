@@ -31,19 +31,19 @@ ddm_band-eco,timed_endpoints,21540
 ddm_band-eco,wire_length_um,1.81302e+06
 phrae_ddm,bench_drain_cycles,102
 phrae_ddm,bench_map_cycles,8000
-phrae_ddm,cell_area_um2,974552
+phrae_ddm,cell_area_um2,973487
 phrae_ddm,core_area_um2,1.3029e+07
 phrae_ddm,die_area_um2,1.8842e+07
-phrae_ddm,excepted_endpoints,693
+phrae_ddm,excepted_endpoints,729
 phrae_ddm,exceptions,21
-phrae_ddm,hold_slack_ns,-0.444731
+phrae_ddm,hold_slack_ns,-0.469802
 phrae_ddm,max_delays_ns,9.708
 phrae_ddm,period_ns,9.708
-phrae_ddm,power_mw,128.112
-phrae_ddm,setup_slack_ns,-0.897225
+phrae_ddm,power_mw,128.283
+phrae_ddm,setup_slack_ns,-0.940874
 phrae_ddm,synth_cells,41965
-phrae_ddm,timed_endpoints,32658
-phrae_ddm,wire_length_um,6.06786e+06
+phrae_ddm,timed_endpoints,32686
+phrae_ddm,wire_length_um,5.96148e+06
 phrae_ddm-eco,bench_drain_cycles,102
 phrae_ddm-eco,bench_map_cycles,8000
 phrae_ddm-eco,cell_area_um2,978363

@@ -113,9 +113,10 @@ def test_project_pending_list_agrees():
     assert run(FLAT_KEYS, "flat_core_miss.log", pending=pending).returncode == 1
     assert run(LANE_KEYS, "lane_slow.log", "lane_report.log", pending=pending).returncode == 0
     assert run(LANE_KEYS, "lane_slow.log", "lane_skew_miss.log", pending=pending).returncode == 1
-    # the whole run before the ECOs has no row of its own for these keys
-    assert run(LANE_KEYS, "lane_slow.log", "lane_skew_miss.log", pending=pending, layout="phrae_ddm").returncode == 1
-    assert run(LANE_KEYS, "lane_slow.log", "lane_report.log", pending=pending, layout="phrae_ddm").returncode == 0
+    # the whole run before the ECOs has a row of its own for lane 0's skew
+    # (phrae_ddm/lane_report), which stands for no other layout and must see a miss
+    assert run(LANE_KEYS, "lane_slow.log", "lane_skew_miss.log", pending=pending, layout="phrae_ddm").returncode == 0
+    assert run(LANE_KEYS, "lane_slow.log", "lane_report.log", pending=pending, layout="phrae_ddm").returncode == 1
     assert run(FLAT_KEYS, "flat_core_miss.log", pending=pending, layout="phrae_ddm").returncode == 1
 
 

@@ -46,24 +46,45 @@ another run.
   finds no change of ports, logic, pins or outline; the slack items are open
   on the lane capture alone.
 
-`make signoff` alone builds and signs off the whole run, before the ECOs.
-From a clean checkout (`runs/signoff_run_7.rst`) both levels end
-SIGNOFF OPEN, each miss on a pending row with its figure: the partition's
-drain path (setup -0.026 ns at slow, one endpoint), the chip's clock slew at
-the typical corner (7 bank flop clock pins, 238.57 ps against 150 ps), in
-flat timing the partitions' endpoints on that drain path, and the lane
-capture as in the release. The rows of the drain path and of the clock
-slew name the whole run (`ddm_band:`, `phrae_ddm:` and
-`phrae_ddm/flat_timing_partition` for the project's own check), so they do
-not stand for the ECOs' sign-offs (`ddm_band-eco`, `phrae_ddm-eco`). That run's chip is not
-the release's layout: with the same inputs up to detailed routing it came
-out otherwise (lane 0 skew 0.231 ns, other slots' flops over the slew bar),
-and the cause was not found. A whole run that comes out as the sixth did
-would fail the lane report, which has no row for the whole run: the sixth
-whole run's routed chip, repaired by the same stage, read lane 0's skew at
-0.438 ns against 0.4 ns (`runs/chip_eco_final_2.rst`). At this commit `make ddm_band-eco` stops at
-once (its rule hands OpenROAD its content stamp as the input database), so
-`make release` cannot build the ECOs from a clean checkout.
+A clean checkout no longer builds that layout. Up to 83f76a2 the chip's
+floorplan stage packed each lane's capture cells in an order of database
+handles, which follow the process's memory addresses, so one commit gave
+another chip in another shell: the sixth, seventh and other clean runs
+parted there. Since a52f78f the order is by cell name; two clean runs of
+a52f78f in different clones and environments gave the same partition and
+byte-equal chip databases up to detailed routing (`runs/signoff_run_8.rst`).
+The eighth whole run, `make release` from a clean checkout at a52f78f
+(`runs/signoff_run_8.rst`), built the layout that the flow now gives:
+
+- `make signoff` alone, the whole run before the ECOs: the partition is
+  SIGNOFF OPEN on its drain path (setup -0.026 ns at slow, one endpoint),
+  as before. The chip's sign-off is SIGNOFF FAIL on one drc
+  marker (M2.b, a 5 nm Metal2 jog that the router left on net `_12503_`),
+  and open on the lane capture's slack, the clock slew and the partition's
+  level; lvs and the other checks pass. Each
+  whole-run miss stands on a pending row with its figure, under the whole
+  run's names (`ddm_band:`, `phrae_ddm:`, and `phrae_ddm/` for the project's
+  own checks), so no row stands for the ECOs' sign-offs (`ddm_band-eco`,
+  `phrae_ddm-eco`): the drc marker, the clock slew at typical on 4 filter
+  bank flop clock pins (313.92 ps against 150 ps), lane 0's skew at slow
+  (0.427 ns against 0.4 ns) and, in flat timing, the partitions' drain
+  path. The lane skew and the drc marker had no row in the run, so
+  `make signoff` failed on them; their rows came after it. The drc marker
+  is a miss of the layout, not mended at this commit.
+- The partition ECO, on that run's final database: the same three buffers
+  as before, SIGNOFF PASS with 31 checks, setup +0.194 ns, hold +0.064 ns.
+- The chip ECO: it sizes three size-one buffers on a register block read
+  path, buffers the 4 filter bank flops' clock, and takes one trim buffer
+  out of lane 0's pin 0 with a buffer ahead of each lane's pin 0
+  falling-edge flop. Its own checks pass but the lane capture: core setup
+  +0.072 ns (partitions +0.194 ns), core hold +0.053 ns in func and shift,
+  core clock skew 0.754 ns, lane skew 0.349 and 0.221 ns at slow. Sign-off's
+  slack, clocks and frozen checks, run alone on it, find the lane capture's
+  16 endpoints alone open, clock slew at typical 108.46 ps, and no change of
+  ports, logic, pins or outline. Its whole sign-off (drc, lvs and the rest)
+  has not run. The ECO leaves the whole run's M2.b marker as it is: its
+  Metal2 shapes there are the whole run's, so its drc would fail the same
+  way. This layout is not signed off as the release.
 
 The one item that keeps the release's chip from SIGNOFF PASS is the lane capture
 (design review R1): setup -0.924 ns and hold -0.461 ns on its 16 endpoints,
@@ -99,8 +120,8 @@ extracted parasitics.
 | coverage, lines and branches | 90% each | chip 99.86% and 99.54%, partition 100% and 100% | `runs/chip_eco_final_2.rst`, `runs/band_eco_1.rst` |
 | mutants caught, chip | 26 of 30 and 14 of 20 | 26 of 30, 14 of 20 | `runs/chip_eco_final_2.rst` |
 | mutants caught, partition | 26 of 30 and 14 of 20 | 29 of 30, 16 of 20 | `runs/signoff_run_6.rst` |
-| partition sign-off | SIGNOFF PASS | after the ECO: SIGNOFF PASS, 30 checks; whole run: SIGNOFF OPEN, setup -0.026 ns on one path, pending | `runs/band_eco_1.rst`, `runs/signoff_run_7.rst`, `runs/signoff.csv` |
-| chip sign-off | SIGNOFF PASS | after the ECO: SIGNOFF OPEN, 30 checks pass, slack open on the lane capture's 16 endpoints alone (R1); whole run: SIGNOFF OPEN, slack open on the lane capture alone and clock slew at typical on 7 flop pins (238.57 ps), both pending; drc and lvs pass | `runs/chip_eco_final_2.rst`, `runs/signoff_run_7.rst`, `runs/signoff.csv` |
+| partition sign-off | SIGNOFF PASS | after the ECO: SIGNOFF PASS, 30 checks (31 on the eighth whole run's ECO); whole run: SIGNOFF OPEN, setup -0.026 ns on one path, pending | `runs/band_eco_1.rst`, `runs/signoff_run_8.rst`, `runs/signoff.csv` |
+| chip sign-off | SIGNOFF PASS | after the ECO: SIGNOFF OPEN, 30 checks pass, slack open on the lane capture's 16 endpoints alone (R1); eighth whole run (the layout that a clean checkout now builds): SIGNOFF FAIL on one M2.b drc marker, open on the lane capture and on clock slew at typical on 4 flop pins (313.92 ps), pending; lvs passes | `runs/chip_eco_final_2.rst`, `runs/signoff_run_8.rst`, `runs/signoff.csv` |
 | partition setup and hold, both modes, three corners | no violation | after the ECO: setup +0.194 ns (func, slow); hold +0.064 ns (fast); whole run: setup -0.026 ns | `runs/band_eco_1.rst` |
 | chip setup and hold, both modes | no violation | flat after the ECO: core setup +0.140 ns (slow), core hold +0.068 ns (func) and +0.059 ns (shift) at fast; lane capture setup -0.924 ns and hold -0.461 ns on its 16 endpoints; before the ECO, with the partition before its ECO: core setup -0.026 ns on the partition's own drain path alone; sixth whole run before the repair stage changed: -0.329 ns on 18 endpoints | `runs/chip_eco_final_2.rst`, `runs/signoff_run_6.rst`, `make phrae_ddm-timing` |
 | partition clock tree (0.3 ns of the chip's skew) | about 2 ns, at most 0.3 ns spread, SRAM pins counted | 1.920 ns mean, 0.180 ns spread, slow; SRAM pins at 1.938 and 1.941 ns | the partition's flow in `runs/signoff_run_1.rst` |
@@ -161,16 +182,12 @@ sign-off checks the ECO against the whole run's final database with a
 placement, pins and outline; the chip's keeps ports, logic, pins and
 outline, since it adds a clock buffer and legalizes the cells that it
 changed. `make release` runs the whole run and both ECOs with their
-sign-off. It has not been run as one command: the whole run, the chip's
-repair stage and the stages after it, and each ECO were run on their own,
-in the order that it gives. The content stamps let the repair stage start
-from the whole run's routed database, since no input of an earlier stage
-had changed (`runs/chip_eco_final_2.rst`). The partition ECO's result comes
-from a run made before its rule took a content stamp. At this commit that
-rule passes the stamp file as the ECO's input database
-(`STAGE_INPUT=$(abspath $<)` in `flow/ddm_band/eco_final.mk`), so
-`make ddm_band-eco` stops at once, and with it `make phrae_ddm-eco` and
-`make release` (`runs/signoff_run_7.rst`).
+sign-off. From a clean checkout at a52f78f it built the whole run and
+signed it off, and the partition ECO and the chip ECO were built in the same
+clone beside it; the partition ECO's sign-off ran there by hand, and the
+chip ECO's whole sign-off has not run (`runs/signoff_run_8.rst`). Release
+1.1's own layout came from the sixth whole run's floorplan, which the flow
+no longer builds.
 
 Known gaps in verification
 --------------------------
@@ -275,8 +292,9 @@ checks are: the four-state check, the scan shift through every chain of both
 levels, flat timing across the hierarchy with the core clock's insertion and
 skew and the lane report (`flow/phrae_ddm/scripts.mk`), the partition's
 final utilization, the chip's channels, and the IR drop of both levels added
-per rail. From a clean checkout it reached the chip's GDS in 2 h 39 min
-and ended with both levels SIGNOFF OPEN after 3 h 35 min (`runs/signoff_run_7.rst`); it runs outside CI. `make ddm_band-eco` and
+per rail. From a clean checkout, with a second layout run sharing the
+machine, it reached the chip's GDS in 4 h 14 min (the repair stage alone
+2 h 25 min) and ended after 5 h 21 min (`runs/signoff_run_8.rst`); it runs outside CI. `make ddm_band-eco` and
 `make ddm_band-eco-signoff` then run the partition's ECO on that run's final
 database and its sign-off (`runs/band_eco_1.rst`). `make phrae_ddm-eco` runs
 the chip's ECO on the chip's final database with the partition after its
